@@ -1,0 +1,162 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: pin and area counts against the floorplan, timing budgets across
+boundaries and corners, clock and power plans, and the design's own hazards.
+Each row gives the case that failed on the first plan, its severity, the fix
+that is now in :doc:`plan`, and the test or run that covers it. A second set
+of cases (SR) came from a later reading of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The configuration crossed on a single toggle with no acknowledge. Two
+       gain writes 20 ns apart change the held data while smp captures it, so
+       smp holds a torn gain for a cycle and the loop filter takes a wrong
+       step.
+     - serious
+     - The whole set is held in hclk until smp acknowledges it. A write during
+       a pending transfer goes in the next set; the bus never stalls.
+     - bench run ``test=regs``: back-to-back writes to every configuration
+       register during traffic, loop output checked against the model
+   * - DR-2
+     - The metric buffer's read data cannot wait, but the link had one skid
+       entry. One cycle of met_ready low mid-frame loses a word, the frame
+       arrives 255 words long and met_last is misplaced.
+     - serious
+     - Port 1 reads are issued against four credits covering the capture
+       register, the output register and a two-entry skid buffer.
+     - bench runs ``test=stalls`` and ``test=overflow``
+   * - DR-3
+     - The loop bound was counted from the registering edge, not from the
+       pins, and the bench was to measure it without seeing inside the
+       design.
+     - minor
+     - Counted from the upstream launch edge, so the frequency register loads
+       by E19. An assertion in ``ppmr_rx`` checks every symbol.
+     - the assertion in every bench run; seen to fail with an extra stage
+       (runs/ record of the trial netlist)
+   * - DR-4
+     - Every macro pin was taken to be on met4 with port 1 on the north and
+       east edges. The LEF has side pins on met3, addr1[7:8] on the south
+       edge and a met4 obstruction over nearly the whole macro, so met4 straps
+       over the macros would short.
+     - minor
+     - Pin sides and layers are read from the LEF; met4 straps stop at the
+       macro halos and only met5 crosses the macros.
+     - floorplan script (pins found by query); routing, grid and drc checks
+       of the first full pass
+   * - DR-5
+     - In capture, ports timed on test_clk at 20 ns meet registers on the
+       12.5 and 13.333 ns burst clocks (sample_data misses by about 8 ns,
+       met_* by about 7 ns). In func, scan_in and scan_out meet smp
+       registers through the scan-data arc.
+     - serious
+     - In capture the sample bus and the metric link keep their functional
+       budgets on smp_clk and dec_clk; other test-mode ports stay on test_clk
+       at 20 ns. Outside shift, scan_in is held by case analysis and scan_out
+       is gated by scan_en.
+     - sign-off sdc, constrained and slack checks in all three modes
+   * - DR-6
+     - With framing on the smp side, a dec reset at symbol 100 of a frame
+       moves met_last to word 155 for every later frame; drops move it too.
+     - serious
+     - The frame count and met_last belong to the metric buffer alone. The
+       FIFO record is 100 bits with no last flag.
+     - bench runs ``test=dec_reset`` and ``test=overflow``: every frame 256
+       words, met_last on the last
+   * - DR-7
+     - After an smp reset alone, a toggle-based crossing delivers nothing, so
+       smp runs on defaults while the registers read the programmed values;
+       hresetn alone is the mirror case.
+     - serious
+     - The smp reset release, synchronized into hclk, asks for the whole set;
+       hclk sends the set again after hresetn.
+     - bench runs ``test=smp_reset`` (programmed values after the reset) and
+       ``test=hclk_reset`` (defaults)
+   * - DR-8
+     - hresetn through a two-flop synchronizer keeps the slave in reset for
+       two edges after AHB releases it, so a write in the first cycle after
+       reset completes with OKAY and is lost.
+     - serious
+     - hresetn is used directly in the hclk domain and timed as a 10 ns input.
+     - bench run ``test=hclk_reset``: write and read in the first hclk cycle
+       after hresetn rises
+   * - DR-9
+     - The FIFO flush crossed on its own synchronizer while the reset Gray
+       pointer crossed on another, so the reader could see a pointer mid-jump
+       after the writer's reset and pop an old record.
+     - serious
+     - Either reset clears both halves. The other domain's reset reaches each
+       side through a synchronizer, which blocks push or pop and then clears
+       the pointers synchronously.
+     - bench runs ``test=smp_reset`` and ``test=dec_reset`` with the FIFO
+       empty, part full and full; crossings check on the final netlist
+   * - DR-10
+     - The controllers' count flops were clocked by test_clk directly at the
+       head of the hclk chain, so the chain mixed two clocks and the shift
+       skew against the hclk tree was about 2.5 ns against 0.8 ns.
+     - minor
+     - The count flops sit on the hclk tree after its test multiplexer and are
+       clocked only on a register write or while scan_en is 1.
+     - scan shift simulation through every chain; skew script in shift
+   * - DR-11
+     - With u_dec_ctrl at the east end, dec_clk paths ran about 6 mm (3.7 to
+       6.2 ns) against 3.5 ns of insertion; the smp tree reached the FIFO under
+       the east pins in 2.9 to 4.6 ns.
+     - serious
+     - Both controllers sit at their pins at the north end of the west edge,
+       each trunk runs east on met4, the FIFO storage moves to the middle of
+       the band, and each domain is budgeted from pin to farthest sink.
+     - insertion and skew script on the clock tree in every mode; runs/
+       record of the trunk
+   * - SR-1
+     - Read data of an SRAM leaves at the next rising edge of its clock. With
+       0.6 ns of skew, clk1 of a macro can arrive 0.5 ns before its capture
+       register's clock, so dout1 changes before it is sampled. Static timing
+       launches dout1 from the falling edge and sees half a period of hold
+       margin, and zero-delay simulation passes too.
+     - serious
+     - Each capture register's clock must arrive no later than its macro's
+       clock pin, at both corners in func and capture. The clock tree is
+       built for it and a project script checks it.
+     - clock script ``clock-order`` on the routed layout
+   * - SR-2
+     - A reset of one domain asynchronously cleared FIFO state read by
+       running logic in the other domain, so an empty flag could change
+       inside the setup window of the metric buffer's fill counter and leave
+       a frame with a stale or missing word.
+     - serious
+     - As DR-9: the other domain's reset assertion is synchronized into the
+       surviving side, blocks push or pop there and then clears its pointers
+       synchronously.
+     - bench runs ``test=smp_reset`` and ``test=dec_reset``
+   * - SR-3
+     - A controller whose flops power up with the test_clk side enabled holds
+       the fast clock off until a test_clk edge, which never comes where
+       test_clk is a static pin; the smp domain never leaves reset.
+     - serious
+     - test_mode 0 forces the test_clk side off asynchronously, so the fast
+       clock starts without any test_clk edge.
+     - bench runs with test_clk static; controller simulation from random
+       initial state
+   * - SR-4
+     - Any register write resent FREQ_INIT, and the plan did not say when the
+       loop loads it: a METRIC_SCALE write while locked could throw the loop
+       back to FREQ_INIT, or a rewrite of the same FREQ_INIT could fail to
+       restart acquisition.
+     - serious
+     - The set carries a load-frequency flag, raised only by a FREQ_INIT
+       write and by the resends after a reset. Other writes leave the loop
+       state unchanged.
+     - bench run ``test=regs``: METRIC_SCALE write while locked, FREQ_INIT
+       rewritten with the same value

@@ -1,0 +1,342 @@
+==================
+ppmr_rx interfaces
+==================
+
+``ppmr_rx`` has three functional interfaces, each on its own clock: the
+sample bus from the converter interface block (smp_clk), the AHB-Lite
+register port (hclk) and the metric link to the decoder (dec_clk). The
+internal arithmetic that produces the metrics is in :doc:`plan`.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - smp_clk
+     - in
+     - 1
+     -
+     - sample clock, 80 MHz
+   * - dec_clk
+     - in
+     - 1
+     -
+     - decoder clock, 75 MHz
+   * - hclk
+     - in
+     - 1
+     -
+     - register port clock, 50 MHz
+   * - test_clk
+     - in
+     - 1
+     -
+     - scan shift clock and controller slow clock, 20 MHz
+   * - smp_rst_n
+     - in
+     - 1
+     - async
+     - smp domain reset, active low
+   * - dec_rst_n
+     - in
+     - 1
+     - async
+     - dec domain reset, active low
+   * - hresetn
+     - in
+     - 1
+     - hclk
+     - AHB reset, active low, released synchronously with hclk
+   * - test_mode
+     - in
+     - 1
+     - static
+     - 1 in scan shift and capture
+   * - scan_en
+     - in
+     - 1
+     - test_clk
+     - 1 in scan shift
+   * - scan_in
+     - in
+     - 8
+     - test_clk
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     - test_clk
+     - scan chain outputs, low while scan_en is 0
+   * - sample_data
+     - in
+     - 96
+     - smp_clk
+     - lane k: I at [12k+5:12k], Q at [12k+11:12k+6], lane 0 earliest
+   * - sample_valid
+     - in
+     - 1
+     - smp_clk
+     - the cycle carries one slot
+   * - sample_start
+     - in
+     - 1
+     - smp_clk
+     - the slot is data slot 0 of a symbol
+   * - hsel, haddr[11:0], htrans[1:0], hwrite, hsize[2:0], hwdata[31:0], hready
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs
+   * - hreadyout, hresp, hrdata[31:0]
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs
+   * - met_metrics
+     - out
+     - 96
+     - dec_clk
+     - metric of slot k at [6k+5:6k]
+   * - met_decision
+     - out
+     - 4
+     - dec_clk
+     - hard decision
+   * - met_last
+     - out
+     - 1
+     - dec_clk
+     - last symbol of a 256-symbol frame
+   * - met_valid
+     - out
+     - 1
+     - dec_clk
+     - a record is offered
+   * - met_ready
+     - in
+     - 1
+     - dec_clk
+     - the decoder takes the record
+
+Sample bus
+==========
+
+A slot is taken at every smp_clk rising edge with sample_valid high.
+sample_start high on such an edge marks data slot 0 of a symbol; the next 15
+valid slots are data slots 1 to 15, and later valid slots up to the next
+sample_start are guard slots, which are not used. A symbol is decided once its
+slot 15 has been taken. A sample_start that arrives before slot 15 of the
+current symbol discards that symbol and starts a new one. Valid slots before
+the first sample_start after reset are ignored. sample_start is ignored when
+sample_valid is low.
+
+The nominal stream is one sample_start every 20 valid slots. The bus has no
+back-pressure: while the decoder keeps up, every symbol is delivered.
+
+The NCO phase advances only on valid slots, as :doc:`plan` defines. The
+frequency word computed from a symbol is used from the 15th smp_clk cycle
+after the cycle in which that symbol's slot 15 was on the pins.
+
+Metric link
+===========
+
+A record moves at a dec_clk rising edge where met_valid and met_ready are both
+high. While met_valid is high and met_ready low, met_valid and the record
+hold. met_ready may fall and rise in any cycle. Records leave in symbol order
+in frames of exactly 256; met_last is high on the 256th record of each frame
+and low on all others. A frame is offered only after all its 256 records have
+been written into the metric buffer, so the first record of a frame leaves at
+least 256 symbols (about 64 us) after that symbol arrived.
+
+Two frames are buffered. While the decoder reads one frame, the next fills.
+If both frames are full and the decoder does not read, the FIFO fills and each
+further symbol is dropped whole at the smp side and counted in DROP_COUNT.
+Frames stay 256 records long across drops, because drops only remove symbols
+before they are written.
+
+Registers
+=========
+
+The register port is an AHB-Lite slave with zero wait states for OKAY
+responses. Every register is 32 bits; bits not listed read as 0 and ignore
+writes. Addresses are byte addresses within the 4 KB window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x50504D52
+     - block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x00000001
+     - [0] TRACK_EN, loop filter enabled
+   * - 0x008
+     - FREQ_INIT
+     - RW
+     - 0x00000000
+     - [15:0] initial frequency word
+   * - 0x00C
+     - LOOP_GAIN
+     - RW
+     - 0x00000804
+     - [3:0] KP_SHIFT, [11:8] KI_SHIFT
+   * - 0x010
+     - METRIC_SCALE
+     - RW
+     - 0x00000040
+     - [7:0] metric scale
+   * - 0x014
+     - LOCK_THRESH
+     - RW
+     - 0x00000040
+     - [11:0] discriminator threshold for lock
+   * - 0x018
+     - BURST
+     - RW
+     - 0x00000000
+     - [1:0] smp capture pulses, [3:2] dec capture pulses (0, 1 or 2; 3 gives 2)
+   * - 0x020
+     - STATUS
+     - RO
+     - 0x00000000
+     - [0] LOCK, [1] CONFIG_BUSY
+   * - 0x024
+     - FREQ_WORD
+     - RO
+     - 0x00000000
+     - [15:0] frequency word in use
+   * - 0x028
+     - DROP_COUNT
+     - RO
+     - 0x00000000
+     - [15:0] symbols dropped, saturating
+
+Responses
+---------
+
+A transfer is taken when hsel, hready and htrans[1] (NONSEQ or SEQ) are high.
+IDLE and BUSY transfers get OKAY and do nothing. A taken transfer gets a
+two-cycle ERROR response (hreadyout low with hresp high, then both high) and
+has no effect when any of these holds:
+
+- haddr is not one of the addresses above, or is not word aligned;
+- hsize is not 3'b010 (32 bits);
+- it is a write to a read-only register (ID, STATUS, FREQ_WORD, DROP_COUNT).
+
+A write takes effect at the end of its data phase. A read in the next
+transfer, to the same register, returns the written value.
+
+Configuration set
+-----------------
+
+CTRL, FREQ_INIT, LOOP_GAIN, METRIC_SCALE and LOCK_THRESH form the
+configuration set. The smp domain uses its own copy of the set, which the hclk
+side sends whole: it copies the set into a held register, raises a request,
+and keeps the held copy until the smp side has captured it and acknowledged.
+STATUS.CONFIG_BUSY is 1 from a write until the set that contains it has been
+acknowledged.
+
+- A write to a configuration register starts a transfer if none is pending.
+  A write made while a transfer is pending is sent in the next transfer, so
+  the bus never stalls and the smp copy always ends equal to the registers.
+- A set carries a load-frequency flag, which is raised by a write to
+  FREQ_INIT (even of the same value) and by the resend after a reset. Other
+  writes leave the loop state unchanged.
+- The set is sent again after hresetn, with the reset values and the flag,
+  and again whenever the smp domain leaves reset, with the current values and
+  the flag.
+- The smp side applies a set as soon as it captures it. METRIC_SCALE is taken
+  once per symbol, when the symbol is decided; the loop gains, TRACK_EN and
+  LOCK_THRESH at the next loop update. The time from the write to the capture
+  is not fixed, because the domains are asynchronous (about 4 smp_clk cycles
+  plus 2 hclk cycles).
+
+Frequency loop
+--------------
+
+When a set with the load-frequency flag is captured, the frequency word is
+set to FREQ_INIT, the integrator and the lock count to 0. Each decided symbol
+then updates the loop as :doc:`plan` gives. FREQ_WORD and STATUS.LOCK follow
+the smp side with a delay of a few hclk cycles: the smp side holds a snapshot
+until the hclk side acknowledges it, then takes the next one.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+     - First accepted transfer after release
+   * - smp_rst_n alone
+     - The smp pipeline, the frequency loop and DROP_COUNT clear; symbols in
+       the pipeline and records in the FIFO are lost. Samples are ignored.
+       STATUS, FREQ_WORD and DROP_COUNT read 0. Once released, the smp side
+       gets the registers' current set with the load-frequency flag. The dec
+       side keeps its frames and continues the filling frame with the next
+       records.
+     - The first sample_start taken is the one on the third smp_clk rising
+       edge after smp_rst_n rises.
+   * - dec_rst_n alone
+     - met_valid falls at once; both frames and the FIFO empty, so a frame
+       being sent is cut off without met_last. Records that the smp side
+       decides during the reset and for two dec_clk cycles after it are dropped
+       and counted. The next record after release starts a new frame.
+     - met_ready is ignored during the reset; the first record of the next
+       frame is offered once that frame is complete.
+   * - hresetn alone
+     - Every register returns to its reset value and the default set is sent
+       with the load-frequency flag, so the loop restarts at FREQ_INIT = 0.
+       The smp and dec pipelines keep running.
+     - A transfer in the first hclk cycle with hresetn high is taken and
+       completes normally.
+
+While a domain is in reset, no port behind it accepts a transfer. A reset of
+either smp or dec is seen by the other side of the FIFO through a
+synchronizer, which first blocks its push or pop and then clears its pointers,
+so the running side never sees a pointer change mid-cycle.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two configuration writes 20 ns apart while a set is in transit
+     - The first set completes unchanged; the second write's values go in the
+       next set. The smp copy never holds a mix of two sets beyond the
+       register boundary, and ends equal to the registers.
+   * - METRIC_SCALE written while the loop is locked
+     - The loop state is unchanged; the new scale applies from some symbol
+       within the next few symbols and to every symbol after it.
+   * - FREQ_INIT written with its current value
+     - The loop restarts from FREQ_INIT.
+   * - FIFO full when a symbol is decided
+     - The symbol is dropped whole and counted.
+   * - FIFO empty
+     - The metric buffer writes nothing.
+   * - Both frames full
+     - The FIFO fills, then symbols are dropped and counted.
+   * - Slot buffer port 1 read and port 0 write
+     - They never address the same word: the read is of a slot written at
+       least four cycles before, and the write side is 25 symbols ahead.
+   * - Register read and write in back-to-back transfers
+     - The read returns the written value.

@@ -1,0 +1,467 @@
+=================================
+ppmr_rx implementation plan
+=================================
+
+``ppmr_rx`` is the receive datapath of a coherent 16-ary pulse-position
+modulation (PPM) optical link. Every smp_clk cycle it takes one slot of eight
+complex heterodyne samples, removes the residual carrier with a tracked
+numerically controlled oscillator (NCO), and measures the energy of the slot.
+After the sixteen data slots of a symbol it decides which slot held the pulse,
+sends sixteen soft metrics and the decision to the decoder on dec_clk, and
+feeds the phase change inside the pulse slot back into the NCO frequency.
+
+A symbol is 16 data slots followed by 4 guard slots, one slot per cycle, so at
+80 MHz one symbol arrives every 20 cycles (4 Msymbols/s). The block is
+implemented flat in sky130hd as one level, top module ``ppmr_rx``.
+
+The port-level and register-level behaviour is in :doc:`interface`. This
+document gives the internal arithmetic, the pipeline schedule, the memories,
+the clocking and the physical plan.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Domain
+     - Contents
+   * - u_sample_in
+     - ppmr_sample_in
+     - smp
+     - sample_data, sample_valid and sample_start registered at the pins, slot counter
+   * - u_derotator
+     - ppmr_derotator
+     - smp
+     - frequency register, phase accumulator, eight lanes of phase, sine and cosine table and complex multiply
+   * - u_slot_energy
+     - ppmr_slot_energy
+     - smp
+     - segment sums, squared magnitudes, slot energy, running maximum and its slot
+   * - u_decision
+     - ppmr_decision
+     - smp
+     - symbol energies, hard decision, normalization and 16 saturated metrics
+   * - u_slot_buffer
+     - ppmr_slot_buffer
+     - smp
+     - three SRAM macros, segment sums of the last 25 symbols
+   * - u_tracker
+     - ppmr_tracker
+     - smp
+     - cross-product discriminator, loop filter, frequency word, lock detector
+   * - u_fifo
+     - ppmr_fifo
+     - smp to dec
+     - four 100-bit records, Gray pointers
+   * - u_metric_buffer
+     - ppmr_metric_buffer
+     - dec
+     - four SRAM macros, two frames of 256 symbols
+   * - u_link
+     - ppmr_link
+     - dec
+     - output register, two-entry skid buffer, read credits
+   * - u_regs
+     - ppmr_regs
+     - hclk
+     - AHB-Lite slave, register file, configuration and status crossings
+   * - u_smp_ctrl, u_dec_ctrl
+     - ppmr_clock_ctrl
+     - pins
+     - clock selection and capture pulse burst
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``ppmr_sram``,
+``ppmr_clock_gate``, ``ppmr_sync`` and ``ppmr_reset_sync``; the hclk test
+multiplexer is ``ppmr_clock_mux``.
+
+Segments per slot
+=================
+
+The parameter SEGMENTS sets how many coherent segments a slot is split into.
+Eight samples split into 2 or 4 equal segments, so those are the only legal
+values. Each segment of L = 8/SEGMENTS samples is summed coherently, and the
+squared magnitudes of the segment sums are added. More segments tolerate more
+laser phase noise inside a slot and cost area in the energy and tracker
+arithmetic. Throughput does not depend on SEGMENTS.
+
+Arithmetic
+==========
+
+All shifts of signed values are arithmetic (rounding toward minus infinity).
+The reference model in ``model/`` computes the same integers.
+
+Sample format
+-------------
+
+Lane k (0 to 7, lane 0 earliest in time) carries I in sample_data[12k+5:12k]
+and Q in sample_data[12k+11:12k+6], both 6-bit two's complement.
+
+Phase and frequency
+-------------------
+
+The frequency word f is 16 bits, unsigned, in units of 2^-16 cycles per
+sample. The phase accumulator B is 16 bits. Samples are counted by valid
+cycles: for the n-th valid sample cycle since the end of the smp reset, lane k
+is rotated by the phase
+
+    theta_k(n) = B(n) + k * f(n)   (mod 2^16)
+
+with B(0) = 0 and B(n+1) = B(n) + 8 * f(n) (mod 2^16). f(n) is the content of
+the frequency register just before the edge that captures sample cycle n in
+the input register. A cycle with sample_valid low does not advance B.
+
+Sine and cosine table
+---------------------
+
+The table index is the top byte of the phase, i = theta[15:8]. With the
+quarter-wave table
+
+    T[a] = round(127 * sin(2 * pi * (a + 0.5) / 256)),  a = 0 .. 63
+
+(values 2 to 127, round half away from zero) the sine and cosine are
+
+    S(i) = T[i[5:0]]        for i[7:6] = 0
+           T[63 - i[5:0]]   for i[7:6] = 1
+           -T[i[5:0]]       for i[7:6] = 2
+           -T[63 - i[5:0]]  for i[7:6] = 3
+
+    C(i) = S((i + 64) mod 256)
+
+Both are 8-bit two's complement.
+
+Complex multiply
+----------------
+
+Derotation multiplies by exp(-j theta):
+
+    Id = (I * C + Q * S) >>> 3
+    Qd = (Q * C - I * S) >>> 3
+
+Both results are 11-bit signed; the magnitude of the product is at most
+45.3 * 127, so the shifted value stays within -720 to 720.
+
+Segments and slot energy
+------------------------
+
+Segment j (0 to SEGMENTS-1) covers lanes jL to jL+L-1, L = 8/SEGMENTS:
+
+    ZI_j = (sum of Id over the segment) >>> (log2(L) - 1)
+    ZQ_j = (sum of Qd over the segment) >>> (log2(L) - 1)
+
+so the segment sums are 12-bit signed for both legal values of SEGMENTS. The
+segment energy and the slot energy are
+
+    e_j = (ZI_j^2 + ZQ_j^2) >> 8
+    E   = sum of e_j over the segments
+
+e_j is at most 16,200 and E at most 64,800, so E is a 16-bit unsigned value
+and never saturates.
+
+Running maximum and hard decision
+---------------------------------
+
+Over the 16 data slots of a symbol, the running maximum Emax and its slot
+index are updated only when a slot's energy is strictly greater than the
+maximum so far, starting from slot 0 with its own energy. The hard decision is
+the index of the first slot that holds the maximum. If every energy is zero
+the decision is 0.
+
+Metrics
+-------
+
+For the symbol's 16 energies E_k and its maximum Emax:
+
+- If Emax is 0, every metric is 0.
+- Otherwise let sh be the number of leading zeros of Emax in 16 bits, so that
+  M = Emax << sh has bit 15 set, and m = M[15:10] (32 to 63).
+- r = floor(4096 / (m + 1)), a 7-bit value from 64 to 124, from a 32-entry
+  constant table.
+- x_k = (E_k << sh)[15:8], an 8-bit value.
+- metric_k = min(63, (x_k * r * METRIC_SCALE) >> 14).
+
+With METRIC_SCALE at its reset value 64, the pulse slot's metric is 62 or 63
+and the other metrics are their energy relative to the maximum in 1/64 steps.
+METRIC_SCALE is taken once per symbol, so every metric of a symbol uses the
+same scale.
+
+Frequency discriminator and loop filter
+---------------------------------------
+
+For the decided pulse slot the tracker reads back the segment sums
+z_j = ZI_j + j ZQ_j from the slot buffer and forms the cross product of each
+pair of adjacent segments, which is proportional to the phase advance between
+them:
+
+    X = sum over j = 0 .. SEGMENTS-2 of (ZQ_{j+1} * ZI_j - ZI_{j+1} * ZQ_j)
+    e = saturate to 12 bits signed (X >>> 10)
+
+A positive e means the signal still turns forward, so the frequency word must
+grow. With the loop enabled (CTRL.TRACK_EN = 1), each symbol updates the
+integrator (24-bit signed, saturating) and the frequency word:
+
+    p     = (e * 256) >>> KP_SHIFT
+    g     = (e * 256) >>> KI_SHIFT
+    I'    = saturate to 24 bits signed (I + g)
+    f'    = (FREQ_INIT + ((I' + p) >>> 8)) mod 2^16
+
+With the loop disabled the integrator and the frequency word hold. A
+configuration set that carries the load-frequency flag sets f to FREQ_INIT,
+the integrator to 0 and the lock count to 0 (see :doc:`interface`, Frequency
+loop).
+
+Lock detector
+-------------
+
+Every symbol with abs(e) < LOCK_THRESHOLD adds one to a lock count that
+stops at 8; any other symbol clears it. LOCK is 1 while the count is 8.
+
+Pipeline and the frequency loop
+===============================
+
+Edges are counted from E0, the smp_clk edge at which the input register takes
+the last data slot (slot 15) of a symbol. The sample was launched upstream one
+edge earlier, so the loop bound of 20 edges from the pins means that the
+derotators' frequency register must load by E19.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - E0
+     - input register, phase register for the same sample
+   * - E1
+     - sine and cosine table output, sample delayed
+   * - E2
+     - complex multiply result
+   * - E3
+     - segment sums; slot buffer port 0 write data and address
+   * - E4
+     - squared magnitudes
+   * - E5
+     - slot energy
+   * - E6
+     - running maximum and slot index final; decision taken
+   * - E7
+     - slot buffer port 1 address taken by the macro
+   * - E8
+     - read data captured in the register next to the macros
+   * - E9
+     - read data moved to the tracker
+   * - E10
+     - cross products
+   * - E11
+     - discriminator sum and saturation
+   * - E12
+     - loop filter (integrator)
+   * - E13
+     - frequency word
+   * - E14
+     - frequency register in the derotators
+
+The frequency word loaded at E14 is first used for the sample cycle captured
+at E15. A symbol whose last data slot is at the pins in cycle t therefore
+changes the frequency for sample cycles at the pins from t + 15 on. This
+exact latency is part of the specification, because the reference model must
+know which samples use which frequency. Five edges (E15 to E19) are left for
+stages that placement may need, and an assertion in ``ppmr_rx`` checks the
+bound on every symbol.
+
+The metrics need no such bound. The decision unit copies the 16 energies at
+E6, computes one metric per cycle and pushes the 100-bit record into the FIFO
+before the next symbol's energies are complete.
+
+Symbol framing
+==============
+
+sample_start marks data slot 0 of a symbol. Valid cycles after it are data
+slots 1 to 15 and then guard slots, which are not used. A sample_start with a
+symbol's data slots incomplete discards that symbol. Valid cycles before the
+first sample_start after reset are ignored. Cycles with sample_valid low carry
+no slot and do not advance the slot count or the NCO. The sustained rate is
+one sample_start every 20 valid cycles, but any spacing of 16 valid cycles or
+more is accepted.
+
+Memories
+========
+
+All seven macros are ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind
+``ppmr_sram``. Port 0 reads and writes, port 1 reads. Read data appears after
+the falling edge and is not held past the next rising edge, so each read is a
+half-cycle path into a capture register placed at the macro, which can never
+stall. The kit ships a typical Liberty view only, so timing on the macros is
+an estimate with a 10% derate.
+
+Slot buffer
+-----------
+
+Three macros side by side form a 96-bit word. The address is
+symbol_index * 16 + slot, with symbol_index counting 0 to 24 and wrapping, so
+400 words hold the data slots of the last 25 symbols; guard slots are not
+written. The word holds the SEGMENTS segment sums, segment j at bits
+[24j+11:24j] (ZI) and [24j+23:24j+12] (ZQ); unused bits are written as zero.
+Port 0 writes every data slot at E3. Port 1 reads the pulse slot of the symbol
+just decided at E7, at least four cycles after that word was written, so a
+read never meets a write of the same word.
+
+Metric buffer
+-------------
+
+Four macros form a 128-bit word, address {frame, symbol in frame}. The word
+holds metrics[95:0] at bits [95:0] and the decision at [99:96]; bits [127:100]
+are written as zero and never read. Port 0 writes records popped from the FIFO
+into the frame that is filling. When the 256th word of a frame is written the
+frame is released for reading, and the writer moves to the other frame as soon
+as that frame is free. Port 1 reads the released frame in order; met_last
+marks the 256th word. A frame is free again once its 256th word has been read
+from the macro. The frame state belongs to the dec domain alone, so every
+frame is 256 words after any reset or drop.
+
+Port 1 reads are issued only against credits. Four credits cover the capture
+register, the output register and the two-entry skid buffer, because a word
+read from the macro cannot wait.
+
+During scan shift (test_mode and scan_en both 1) every chip select is held
+inactive, so shifting never writes a macro. In capture the macros work as in
+functional mode.
+
+FIFO
+====
+
+The FIFO holds four 100-bit records (metrics and decision) with Gray-coded
+pointers, each crossing through a two-flop synchronizer. The smp side pushes
+one record per decided symbol; if the FIFO is full the whole record is dropped
+and the drop count rises by one (16 bits, saturating). The dec side pops a
+record whenever the metric buffer can write it.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - func
+     - shift
+     - capture
+   * - smp_clk
+     - pin
+     - 12.5 ns
+     - unused
+     - 12.5 ns
+   * - smp_clk_gen
+     - u_smp_ctrl output
+     - from smp_clk
+     - from test_clk
+     - burst of 0 to 2 smp_clk pulses
+   * - dec_clk
+     - pin
+     - 13.333 ns
+     - unused
+     - 13.333 ns
+   * - dec_clk_gen
+     - u_dec_ctrl output
+     - from dec_clk
+     - from test_clk
+     - burst of 0 to 2 dec_clk pulses
+   * - hclk
+     - pin, through the test multiplexer
+     - 20 ns
+     - test_clk
+     - test_clk
+   * - test_clk
+     - pin
+     - 50 ns, controller configuration only
+     - 50 ns, every flop
+     - 50 ns, hclk flops
+
+The modes are func (test_mode 0, scan_en 0), shift (test_mode 1, scan_en 1)
+and capture (test_mode 1, scan_en 0). The three domains are asynchronous in
+every mode.
+
+Clock controllers
+-----------------
+
+Each controller drives its domain's clock. With test_mode 0 it passes the fast
+clock, and test_mode 0 asynchronously forces the test_clk side off, so the
+fast clock starts without any test_clk edge and whatever the controller's
+power-up state. With test_mode 1 and scan_en 1 it passes test_clk. When
+scan_en falls in test mode, the controller synchronizes the fall into the fast
+domain and, a fixed number of fast cycles later, releases exactly the
+programmed number of fast pulses (0, 1 or 2) through a latch-based clock
+gate, then holds its output low until scan_en rises again. The switch between
+the test_clk side and the fast side is glitch-free in both directions.
+
+The pulse count is two bits per controller (u_regs BURST register, see
+:doc:`interface`) in flops on the hclk tree after its test multiplexer. Their
+clock gate opens for a register write or while scan_en is 1, so in test mode
+they shift on test_clk and hold through capture. They are the first flops of
+the hclk scan chain. The controllers' own flops are not scanned, because they
+make the test clocks.
+
+Resets
+======
+
+Each domain has its own active-low reset. smp_rst_n and dec_rst_n are asserted
+asynchronously and released through two-flop reset synchronizers, which
+test_mode bypasses so that scan controls them. hresetn is already released
+synchronously with hclk by the AHB system, so the hclk domain uses it
+directly; an access in the first cycle after it rises is taken.
+
+The FIFO is reset in both halves when either domain is reset. The reset of
+the other domain is synchronized into each side, where it first blocks push or
+pop and then clears that side's pointers synchronously, so a running domain
+never sees a state change in the setup window of its own registers. The
+results of each single reset are listed in :doc:`interface`.
+
+Crossings
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - smp
+     - dec
+     - FIFO write pointer (Gray)
+     - two-flop synchronizer, records qualified by it
+   * - dec
+     - smp
+     - FIFO read pointer (Gray)
+     - two-flop synchronizer
+   * - hclk
+     - smp
+     - configuration set
+     - held in hclk until acknowledged, captured on a synchronized request
+   * - smp
+     - hclk
+     - status (lock, frequency word, drop count)
+     - held in smp until acknowledged, captured on a synchronized request
+   * - hclk
+     - smp, dec
+     - BURST pulse counts
+     - static, changed only by a register write or scan shift
+   * - pins
+     - every domain
+     - resets
+     - reset synchronizer
+
+Every crossing and asynchronous input is bounded in the constraints by
+set_max_delay of the smaller of the two periods, with its hold check removed.
+
+Scan and clock gating
+=====================
+
+Full scan in eight chains, each in one clock domain and none over 1,200
+flops. Flops are swapped to scan flops after the floorplan and stitched by
+location after the first global placement. scan_out is the last flop of each
+chain gated by scan_en, so it only toggles in shift. Clock gates are
+``sky130_fd_sc_hd__sdlclkp`` cells behind ``ppmr_clock_gate`` with scan_en on
+the test enable, placed wherever a register group has an enable.
