@@ -238,6 +238,10 @@ has no effect when any of these holds:
 - hsize is not 3'b010 (32 bits);
 - it is a write to a read-only register (ID, STATUS, FREQ_WORD, DROP_COUNT).
 
+Addresses 0x01C and 0x02C to 0xFFF are not mapped. A transfer presented in
+the second cycle of an ERROR response is taken. hrdata is 0 outside the data
+phase of a read.
+
 A write takes effect at the end of its data phase. A read in the next
 transfer, to the same register, returns the written value.
 
@@ -295,9 +299,12 @@ Resets
        edge after smp_rst_n rises.
    * - dec_rst_n alone
      - met_valid falls at once; both frames and the FIFO empty, so a frame
-       being sent is cut off without met_last. Records that the smp side
-       decides during the reset and for two dec_clk cycles after it are dropped
-       and counted. The next record after release starts a new frame.
+       being sent is cut off without met_last. Records already in the FIFO
+       are lost without being counted, as are records pushed in the first
+       three smp_clk cycles after dec_rst_n falls. Later records are dropped
+       and counted until about 15 smp_clk cycles after dec_rst_n rises. The
+       dec side takes records again about 15 dec_clk cycles after release,
+       and the next record starts a new frame.
      - met_ready is ignored during the reset; the first record of the next
        frame is offered once that frame is complete.
    * - hresetn alone
@@ -337,6 +344,6 @@ Requests that meet
      - The FIFO fills, then symbols are dropped and counted.
    * - Slot buffer port 1 read and port 0 write
      - They never address the same word: the read is of a slot written at
-       least four cycles before, and the write side is 25 symbols ahead.
+       least three cycles before, and the write side is 25 symbols ahead.
    * - Register read and write in back-to-back transfers
      - The read returns the written value.

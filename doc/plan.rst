@@ -270,9 +270,20 @@ know which samples use which frequency. Five edges (E15 to E19) are left for
 stages that placement may need, and an assertion in ``ppmr_rx`` checks the
 bound on every symbol.
 
-The metrics need no such bound. The decision unit copies the 16 energies at
-E6, computes one metric per cycle and pushes the 100-bit record into the FIFO
-before the next symbol's energies are complete.
+The metrics need no such bound. The decision unit copies the 16 energies and
+METRIC_SCALE at E6, computes one metric per cycle and pushes the 100-bit
+record into the FIFO at E25. The bank of energies is read before the next
+symbol can overwrite it, so the metric pipeline overlaps the next symbol
+without loss.
+
+A configuration set with the load-frequency flag is captured in the smp
+domain at some edge t. It sets the tracker's frequency word, integrator and
+lock count at edge t, the derotators' frequency register loads at t + 1, and
+the first sample cycle to use FREQ_INIT is the one at the pins in cycle t + 2
+(captured at t + 2). A load that meets a symbol's loop update (at its E12 or
+E13) wins: that symbol's update is discarded and the loop restarts exactly at
+FREQ_INIT with the integrator and lock count at 0. The loop gains, TRACK_EN
+and LOCK_THRESH are read at E12 and FREQ_INIT at E13.
 
 Symbol framing
 ==============
@@ -303,9 +314,12 @@ symbol_index * 16 + slot, with symbol_index counting 0 to 24 and wrapping, so
 400 words hold the data slots of the last 25 symbols; guard slots are not
 written. The word holds the SEGMENTS segment sums, segment j at bits
 [24j+11:24j] (ZI) and [24j+23:24j+12] (ZQ); unused bits are written as zero.
-Port 0 writes every data slot at E3. Port 1 reads the pulse slot of the symbol
-just decided at E7, at least four cycles after that word was written, so a
-read never meets a write of the same word.
+Address, data and write enable are registered at E3 and the macro takes the
+write at E4. Port 1 reads the pulse slot of the symbol just decided, with the
+address taken at E7, three cycles after the last data slot was written, so a
+read never meets a write of the same word. The symbol index advances when
+slot 15 is written, so an aborted symbol's index is used again by the next
+symbol.
 
 Metric buffer
 -------------
@@ -395,6 +409,13 @@ domain and, a fixed number of fast cycles later, releases exactly the
 programmed number of fast pulses (0, 1 or 2) through a latch-based clock
 gate, then holds its output low until scan_en rises again. The switch between
 the test_clk side and the fast side is glitch-free in both directions.
+
+In capture the pulses come on the 6th and 7th fast rising edges after
+scan_en falls, or the 7th and 8th where the first synchronizer stage just
+misses the fall, and the first pulse also waits until the test_clk side is
+seen closed. The tester must keep scan_en low for at least 8 fast cycles and
+change test_mode only while both clocks are idle, because the controller has
+no interlock against a mode change while both clocks run.
 
 The pulse count is two bits per controller (u_regs BURST register, see
 :doc:`interface`) in flops on the hclk tree after its test multiplexer. Their
