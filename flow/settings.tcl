@@ -1,0 +1,108 @@
+# Settings of the layout flow, by stage
+
+# design and views
+set design ppmr_rx
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+set slow_libs [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib]
+set fast_libs [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+
+# Run-time copies: the SRAM's LEF with gate areas on its inputs, and its
+# Liberty without the 0.04 ns slew limit on address and mask pins.
+set views build/kit
+set sram_lef $views/$sram.lef
+set sram_lib $views/${sram}_TT_1p8V_25C.lib
+
+set netlist build/syn/ppmr_rx.v
+set results build/pnr
+set reports build/pnr/reports
+set sdc_dir constraints
+set func_sdc $sdc_dir/ppmr_rx_func.sdc
+set mode_sdcs [dict create func $func_sdc shift $sdc_dir/ppmr_rx_shift.sdc capture $sdc_dir/ppmr_rx_capture.sdc]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set hooks [expr {[info exists ::env(FLOW_HOOKS)] ? $::env(FLOW_HOOKS) : "flow/no_hooks"}]
+set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# floorplan
+set utilization 0.46
+set aspect 0.5
+set die_margin 10.0
+set site unithd
+set macro_halo 10.0
+set macro_gap 60.0
+set macro_row_gap 100.0
+set macro_floor 40.0
+# SRAM rows routed clean with each top edge this far above a multiple of 6.9 um.
+set macro_top_grid 6.9
+set macro_top_offset 0.8
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set pin_order constraints/pin_order.txt
+set pin_layer_north met2
+set pin_layer_west met3
+set pin_pitch_north 5.52
+set pin_pitch_west 5.44
+set pin_size_north {0.28 2.0}
+set pin_size_west {2.0 0.30}
+set north_margin 40.0
+set control_cells {u_smp_ctrl.* u_dec_ctrl.* u_hclk_mux.*}
+set control_width 80.0
+set control_depth 120.0
+set west_first 40.0
+
+# power grid
+set power_net VPWR
+set ground_net VGND
+set rail_width 0.48
+set strap4_width 1.60
+set strap4_pitch 54.28
+set strap4_offset 27.14
+set strap5_width 3.20
+set strap5_pitch 27.20
+set strap5_offset 13.60
+
+# scan
+set scan_chains {smp 6 dec 1 hclk 1}
+set scan_max_length 1200
+set scan_and_cell sky130_fd_sc_hd__and2_1
+set scan_twins {
+    sky130_fd_sc_hd__dfxtp sky130_fd_sc_hd__sdfxtp
+    sky130_fd_sc_hd__dfrtp sky130_fd_sc_hd__sdfrtp
+    sky130_fd_sc_hd__dfstp sky130_fd_sc_hd__sdfstp
+    sky130_fd_sc_hd__dfbbp sky130_fd_sc_hd__sdfbbp
+    sky130_fd_sc_hd__dfxbp sky130_fd_sc_hd__sdfxbp
+    sky130_fd_sc_hd__dfrbp sky130_fd_sc_hd__sdfrbp
+    sky130_fd_sc_hd__dfsbp sky130_fd_sc_hd__sdfsbp
+    sky130_fd_sc_hd__dfrtn sky130_fd_sc_hd__sdfrtn
+    sky130_fd_sc_hd__dfbbn sky130_fd_sc_hd__sdfbbn
+}
+# The controllers make the test clocks and stay off the chains.
+set scan_exclude {u_smp_ctrl.* u_dec_ctrl.*}
+set scan_head_hclk {u_regs.burst*}
+set scan_definitions $results/scan_chains.txt
+set scan_roots {u_smp_ctrl.u_out_gate smp u_dec_ctrl.u_out_gate dec u_hclk_mux.u_cell hclk}
+set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
+set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+set scan_band 40.0
+
+# placement
+set place_density 0.60
+set min_layer met1
+set max_layer met4
+set clock_min_layer met3
+
+# clock tree
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set setup_margin 0.0
+set hold_margin 0.15
+
+# routing
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
