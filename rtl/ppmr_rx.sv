@@ -326,11 +326,24 @@ module ppmr_rx #(
   // Frequency loop bound. The derotators load the word computed from a
   // symbol 14 edges after its slot 15 is registered, which leaves five edges
   // of the 19 that the loop may take.
+  // The check waits 14 edges after reset, because $past before that reaches
+  // state that the reset has not cleared. Only the assertion reads this
+  // count, so synthesis removes it.
+  logic [3:0] loop_check_age;
+
+  always_ff @(posedge smp_clk_gen or negedge smp_rst_n_sync) begin
+    if (!smp_rst_n_sync) begin
+      loop_check_age <= 4'd0;
+    end else if (loop_check_age != 4'd14) begin
+      loop_check_age <= loop_check_age + 4'd1;
+    end
+  end
+
   /* verilator lint_off TICKCOUNT */
   /* verilator lint_off SYNCASYNCNET */
   property loop_latency;
     @(posedge smp_clk_gen) disable iff (!smp_rst_n_sync || test_mode)
-      $past(slot_last, 14) |-> freq_loaded;
+      (loop_check_age == 4'd14) && $past(slot_last, 14) |-> freq_loaded;
   endproperty
 
   assert_loop_latency : assert property (loop_latency)

@@ -1,0 +1,663 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases in tests/cases from the reference model."""
+
+import argparse
+import copy
+import itertools
+import os
+import sys
+from collections import defaultdict
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from ppmr_model import DECIDE_EDGE, UPDATE_EDGE, Config, Receiver, make_stream  # noqa: E402
+
+# Registers
+CTRL, FREQ_INIT, LOOP_GAIN, METRIC_SCALE, LOCK_THRESH, BURST = 0x004, 0x008, 0x00C, 0x010, 0x014, 0x018
+RESET_VALUES = {CTRL: 0x1, FREQ_INIT: 0x0, LOOP_GAIN: 0x804, METRIC_SCALE: 0x40, LOCK_THRESH: 0x40, BURST: 0x0}
+
+# Signal and loop settings found by running the model: from 480 LSB off,
+# both segment counts lock within 50 symbols; four segments see more
+# discriminator noise and drop lock now and then.
+OFFSET = -480
+AMPLITUDE = (20.0, 30.0)
+LEAK = 0.45
+NOISE = 1.0
+WALK = 0.001
+TUNED_GAIN = 0x302          # KP_SHIFT 2, KI_SHIFT 3
+TUNED_THRESH = 64
+MATCHED_FREQ = OFFSET & 0xFFFF
+SEED = 20240611
+
+# Shared stream: regular symbols, then an irregular framing section
+REGULAR_SYMBOLS = 1024
+SYMBOL_CYCLES = 20
+FRAMING_LINE = REGULAR_SYMBOLS * SYMBOL_CYCLES
+
+# Program chunk kinds, as the testbench reads them
+PLAY, IDLE, PAUSE, JUNK = 0, 1, 2, 3
+
+# Timed items of a run, carried out in order by the testbench
+(DROP_RANGE, DROP_EPOCH, LOOP_CHECK, ZERO_CHECK, PAUSED, RESUME, WRITES,
+ SMP_RESET, DEC_RESET, STALL) = range(1, 11)
+WRITE_AND_WAIT, HCLK_RESET_AND_WRITE = 1, 2
+
+# Outcome sets of an expected record
+ARRIVE, DROPPED, LOST = 1, 2, 4
+
+# Configuration file layout
+LIST_BASE, LIST_WORDS, LISTS = 32, 16, 4
+ITEM_BASE, ITEM_WORDS, ITEMS = 96, 4, 64
+CHUNK_BASE = ITEM_BASE + ITEM_WORDS * ITEMS
+P_CHUNKS, P_ITEMS, P_RANDOM_READY, P_STATIC_TEST_CLK, P_END = 0, 1, 2, 3, 4
+
+# Push of a record into the FIFO: after the decision, before the next symbol's energies
+PUSH_FIRST, PUSH_LAST = DECIDE_EDGE + 1, SYMBOL_CYCLES + 5
+WINDOW = 48                 # cycles in which a written set may be captured
+LOOP_LAG = 48               # status snapshot age allowed for a read during traffic
+
+
+class Program:
+    """What a testbench run drives, and the matching model input."""
+
+    def __init__(self, stream, registers=None):
+        self.stream = stream
+        self.chunks = []
+        self.lines = []
+        self.events = defaultdict(list)
+        self.params = {}
+        self.lists = [[] for _ in range(LISTS)]
+        self.items = []
+        self.registers = dict(RESET_VALUES)
+        self.registers.update(registers or {})
+        self.initial = Config.from_registers(self.registers)
+        self.lists[0] = sorted((registers or {}).items())
+        self.bursts = []
+
+    @property
+    def cycle(self):
+        return len(self.lines)
+
+    def play(self, first_line, count, junk=False):
+        kind = JUNK if junk else PLAY
+        last = self.chunks[-1] if self.chunks else None
+        if last and last[0] == kind and last[2] + last[1] == first_line:
+            self.chunks[-1] = (kind, last[1] + count, last[2])
+        else:
+            self.chunks.append((kind, count, first_line))
+        for n in range(count):
+            valid, start, data = self.stream[first_line + n]
+            self.lines.append((valid, 0 if junk else start, data))
+
+    def play_symbols(self, first, count):
+        for symbol in range(first, first + count):
+            self.play((symbol % REGULAR_SYMBOLS) * SYMBOL_CYCLES, SYMBOL_CYCLES)
+
+    def idle(self, count):
+        self.chunks.append((IDLE, count, 0))
+        self.lines.extend([(0, 0, 0)] * count)
+
+    def item(self, kind, a=0, b=0, at=None):
+        self.items.append((self.cycle if at is None else at, len(self.items), kind, a, b))
+
+    def pause(self, action, writes, registers=None):
+        """Holds the stream while the testbench writes, then restarts the loop."""
+        self.chunks.append((PAUSE, 0, 0))
+        self.item(PAUSED, action, 1)
+        self.lists[1] = list(writes)
+        if registers is not None:
+            self.registers = dict(registers)
+        self.registers.update(writes)
+        config = Config.from_registers(self.registers)
+        self.events[self.cycle].append(("config", config, True))
+
+    def burst(self, at, index, writes):
+        """Back-to-back writes at cycle at, captured somewhere in the window."""
+        self.lists[index] = list(writes)
+        self.item(WRITES, index, at=at)
+        prefixes = [Config.from_registers(self.registers)]
+        for address, data in writes:
+            self.registers[address] = data
+            prefixes.append(Config.from_registers(self.registers))
+        self.bursts.append((at, prefixes))
+        self.events[at + WINDOW].append(("config", prefixes[-1], False))
+
+    def smp_reset(self, hold, next_symbol):
+        """Asserts smp_rst_n before the edge of the current cycle for hold edges.
+
+        The stream goes on during the reset, with a sample_start in it, and
+        the first sample_start after it is on the third edge after the
+        release, with next_symbol.
+        """
+        at = self.cycle
+        self.item(SMP_RESET, hold)
+        self.events[at].append(("halt", None, None))
+        self.play(next_symbol * SYMBOL_CYCLES - hold - 6, hold)
+        self.play(next_symbol * SYMBOL_CYCLES - 6, 2, junk=True)
+        self.events[self.cycle].append(("reset", Config.from_registers(self.registers), True))
+        return at
+
+    def sorted_items(self):
+        return [(at, kind, a, b) for at, _, kind, a, b in sorted(self.items)]
+
+
+# Model runs
+
+def decide_cycle(symbol):
+    return symbol.end_cycle + DECIDE_EDGE
+
+
+def update_cycle(symbol):
+    return symbol.end_cycle + UPDATE_EDGE
+
+
+def run_model(program, segments, choose=None):
+    receiver = Receiver(segments, program.initial)
+    symbols = receiver.run(program.lines, program.events, choose)
+    return symbols, receiver.loop_trace
+
+
+def candidates(program, segments):
+    """Every outcome of the bursts that the specification allows, without repeats.
+
+    The set written by a burst reaches the smp side at an unknown cycle of
+    its window, and a later write of the burst may come in a later set, so
+    each decision and loop update inside the window sees one of the burst's
+    prefixes, never an earlier one than the event before it.
+    """
+    base, _ = run_model(program, segments)
+    first = min(at for at, _ in program.bursts)
+    start = Receiver(segments, program.initial)
+    start.run(program.lines, program.events, stop=first)
+    windows = []
+    for at, prefixes in program.bursts:
+        events = []
+        for symbol in base:
+            for kind, when in (("decide", decide_cycle(symbol)), ("update", update_cycle(symbol))):
+                if at <= when < at + WINDOW:
+                    events.append((when, kind, symbol.end_cycle))
+        events.sort()
+        options = list(itertools.combinations_with_replacement(range(len(prefixes)), len(events)))
+        windows.append((prefixes, events, options))
+
+    results = {}
+    for combination in itertools.product(*(options for _, _, options in windows)):
+        table = {}
+        for (prefixes, events, _), states in zip(windows, combination):
+            for (when, kind, end_cycle), state in zip(events, states):
+                table[(kind, end_cycle)] = prefixes[state]
+
+        def choose(kind, symbol, cycle, default, table=table):
+            return table.get((kind, symbol.end_cycle), default)
+
+        receiver = copy.deepcopy(start)
+        symbols = receiver.run(program.lines, program.events, choose, first=first)
+        trace = receiver.loop_trace
+        key = tuple((s.record, s.freq, s.lock, s.e) for s in symbols)
+        if key not in results:
+            results[key] = (symbols, trace)
+    return list(results.values())
+
+
+def index_after(symbols, cycle):
+    """Index of the first symbol whose slot 15 is at or after cycle."""
+    for symbol in symbols:
+        if symbol.end_cycle >= cycle:
+            return symbol.index
+    return len(symbols)
+
+
+def loop_allowed(trace, at, quiet):
+    """Loop states that a status read at cycle at may return."""
+    before = [(f, lock) for cycle, f, lock in trace if cycle <= at - (0 if quiet else LOOP_LAG)]
+    allowed = before[-1:]
+    if not quiet:
+        allowed += [(f, lock) for cycle, f, lock in trace if at - LOOP_LAG < cycle <= at + 8]
+    unique = []
+    for value in allowed:
+        if value not in unique:
+            unique.append(value)
+    assert len(unique) <= 4
+    return unique
+
+
+def arrive_all(program, symbols):
+    return [ARRIVE] * len(symbols), [0] * len(symbols)
+
+
+# Runs
+
+def tuned(**more):
+    registers = {LOOP_GAIN: TUNED_GAIN, LOCK_THRESH: TUNED_THRESH}
+    for name, value in more.items():
+        registers[globals()[name]] = value
+    return registers
+
+
+def run_workload(stream):
+    """Full input rate for three frames with met_ready always high."""
+    program = Program(stream, tuned())
+    program.play_symbols(0, 768)
+    program.idle(400)
+    program.item(LOOP_CHECK)
+    program.item(DROP_EPOCH, 0)
+    return program, arrive_all
+
+
+def run_acquisition(stream):
+    """Lock from 480 LSB off, METRIC_SCALE while locked, FREQ_INIT rewritten."""
+    program = Program(stream, tuned())
+    for block in range(15):
+        program.play_symbols(block * 10, 10)
+        program.item(LOOP_CHECK, 1)
+
+    # METRIC_SCALE while locked
+    program.play_symbols(150, 1)
+    program.burst(program.cycle + 4, 2, [(METRIC_SCALE, 0x30)])
+    for block in range(7):
+        program.play_symbols(151 + block * 10, 10)
+        program.item(LOOP_CHECK, 1)
+
+    # FREQ_INIT rewritten with its own value restarts the loop
+    program.idle(40)
+    program.item(LOOP_CHECK, at=program.cycle - 1)
+    program.pause(WRITE_AND_WAIT, [(FREQ_INIT, 0)])
+    program.item(LOOP_CHECK)
+    program.item(RESUME)
+    for block in range(29):
+        program.play_symbols(221 + block * 10, 10)
+        program.item(LOOP_CHECK, 1)
+    program.play_symbols(511, 1)
+    program.idle(400)
+    program.item(LOOP_CHECK)
+    program.item(DROP_EPOCH, 0)
+    return program, arrive_all
+
+
+def run_stalls(stream):
+    """Random met_ready, then a stall beyond a frame until symbols are dropped.
+
+    Covers DR-2 (stalls inside a frame, every word and met_last checked) and
+    the drop half of DR-6 (frames stay 256 records across drops).
+    """
+    program = Program(stream, tuned())
+    program.params[P_RANDOM_READY] = 1
+    program.params[P_STATIC_TEST_CLK] = 1
+    program.play_symbols(0, 1120)
+    program.idle(1200)
+    program.item(DROP_EPOCH, 0)
+    program.item(LOOP_CHECK)
+
+    def outcomes(program, symbols):
+        t = [s.end_cycle for s in symbols]
+        # Frame 1 is being sent, frame 2 fills and the FIFO takes 768 to 771
+        program.item(STALL, 1, at=t[511] + PUSH_LAST + 100)
+        stall_end = t[800]
+        program.item(STALL, 0, at=stall_end)
+        last_drop = index_after(symbols, stall_end + 1600)
+        result = [ARRIVE] * len(symbols)
+        for k in range(772, last_drop + 1):
+            result[k] = ARRIVE | DROPPED
+        return result, [0] * len(symbols)
+
+    return program, outcomes
+
+
+def run_smp_reset(stream):
+    """smp_rst_n alone with the FIFO part full, full and empty.
+
+    Covers DR-6 (frames across the reset), DR-7 (the programmed set comes
+    back after the reset: METRIC_SCALE 48 shows in every metric) and DR-9
+    (no old record leaves the flushed FIFO), with a sample_start on the
+    third edge after each release.
+    """
+    program = Program(stream, tuned(METRIC_SCALE=48))
+    hold = 16
+
+    # FIFO part full: frame 0 stuck mid-send, frame 1 full, FIFO holds 512 and 513
+    program.play_symbols(0, 515)
+    program.play(515 * SYMBOL_CYCLES, 1)
+    reset_b = program.smp_reset(hold, 517)
+    program.item(ZERO_CHECK, at=reset_b + 8)
+
+    # FIFO full: the second segment fills it with 4 records and drops 4 more
+    program.play_symbols(517, 8)
+    program.item(DROP_RANGE, 1, 3)
+    program.play_symbols(525, 1)
+    program.play(526 * SYMBOL_CYCLES, 1)
+    reset_c = program.smp_reset(hold, 528)
+    program.item(ZERO_CHECK, at=reset_c + 8)
+
+    # FIFO empty, in mid-traffic
+    program.play_symbols(528, 378)
+    program.play(906 * SYMBOL_CYCLES, 1)
+    program.item(DROP_EPOCH, 2, at=program.cycle - 40)
+    reset_a = program.smp_reset(hold, 907)
+    program.item(ZERO_CHECK, at=reset_a + 8)
+    program.play_symbols(907, 175)
+    program.idle(600)
+    program.item(LOOP_CHECK)
+    program.item(DROP_EPOCH, 3)
+
+    def outcomes(program, symbols):
+        t = [s.end_cycle for s in symbols]
+        epochs = []
+        for s in symbols:
+            epochs.append(sum(1 for at in (reset_b, reset_c, reset_a) if s.end_cycle >= at))
+        first = [epochs.index(e) for e in range(4)]
+        assert first[1] == 514 and first[2] - first[1] == 8
+        program.item(STALL, 1, at=t[255] + PUSH_LAST + 100)
+        stall_end = t[first[2] + 10]
+        program.item(STALL, 0, at=stall_end)
+        result = [ARRIVE] * len(symbols)
+        result[512] = LOST
+        result[513] = LOST
+        for k in range(first[1], first[1] + 4):
+            result[k] = LOST
+        for k in range(first[1] + 4, first[2]):
+            result[k] = DROPPED
+        # Third segment: the FIFO fills again until frame 0 drains after the stall
+        last_drop = index_after(symbols, stall_end + 400)
+        for k in range(first[2] + 4, last_drop + 1):
+            result[k] = ARRIVE | DROPPED
+        # Mid-traffic: the last record may still be in the FIFO
+        result[first[3] - 1] = ARRIVE | LOST
+        return result, epochs
+
+    return program, outcomes
+
+
+def dec_reset_outcomes(symbols, at, hold, result, before, after):
+    """Records pushed around a dec reset asserted at cycle at for hold cycles."""
+    release = at + hold + 6
+    for s in symbols:
+        first_push = s.end_cycle + PUSH_FIRST
+        last_push = s.end_cycle + PUSH_LAST
+        if last_push < at:
+            result[s.index] = before
+        elif first_push < at:
+            result[s.index] = before | DROPPED
+        elif last_push < release:
+            result[s.index] = DROPPED
+        elif first_push < release:
+            result[s.index] = DROPPED | after
+        else:
+            break
+
+
+def run_dec_reset(stream):
+    """dec_rst_n alone with the FIFO part full, full and empty (mid-frame).
+
+    Covers DR-6 (a cut frame, then frames of 256 again) and DR-9 (nothing
+    pushed before a reset leaves after it), with met_ready high in the first
+    cycle after each release.
+    """
+    program = Program(stream, tuned())
+    program.params[P_STATIC_TEST_CLK] = 1
+    hold = 25
+    program.play_symbols(0, 1560)
+    program.idle(600)
+    program.item(DROP_EPOCH, 0)
+    program.item(LOOP_CHECK)
+
+    def outcomes(program, symbols):
+        t = [s.end_cycle for s in symbols]
+        reset_b = t[514] + 6
+        reset_c = t[1034] + 6
+        reset_a = t[1296] + 12
+        program.item(STALL, 1, at=t[255] + PUSH_LAST + 100)
+        program.item(DEC_RESET, hold, at=reset_b)
+        program.item(DEC_RESET, hold, at=reset_c)
+        program.item(STALL, 0, at=reset_c + hold)
+        program.item(DEC_RESET, hold, at=reset_a)
+        result = [ARRIVE] * len(symbols)
+        # Part full: frame 0 partly sent; frame 1 and FIFO entries 512, 513 lost
+        for k in range(0, 256):
+            result[k] = ARRIVE | LOST
+        dec_reset_outcomes(symbols[256:], reset_b, hold, result, LOST, LOST)
+        # Stalled again: frames from 515 or 516 on, the next four in the FIFO, then drops
+        for k in range(516, 1031):
+            result[k] = LOST
+        result[1031] = LOST | DROPPED
+        result[1032] = DROPPED
+        result[1033] = DROPPED
+        dec_reset_outcomes(symbols[1034:], reset_c, hold, result, LOST, ARRIVE)
+        # Mid-frame: the frame being sent is cut off and the filling one is lost
+        for k in range(1036, 1292):
+            result[k] = ARRIVE | LOST
+        for k in range(1292, 1296):
+            result[k] = LOST
+        dec_reset_outcomes(symbols[1296:], reset_a, hold, result, LOST, ARRIVE)
+        return result, [0] * len(symbols)
+
+    return program, outcomes
+
+
+def run_hclk_reset(stream):
+    """hresetn alone after programming, while a frame is being sent.
+
+    Covers DR-8 (a write and a read in the first cycle after the release)
+    and DR-7 (the default set with the load flag reaches the loop).
+    """
+    program = Program(stream, tuned(FREQ_INIT=MATCHED_FREQ, METRIC_SCALE=40))
+    program.play_symbols(0, 260)
+    program.idle(40)
+    program.item(LOOP_CHECK, at=program.cycle - 1)
+    program.pause(HCLK_RESET_AND_WRITE, [(METRIC_SCALE, 52)], registers=RESET_VALUES)
+    program.item(LOOP_CHECK)
+    program.item(RESUME)
+    program.play_symbols(260, 252)
+    program.idle(400)
+    program.item(LOOP_CHECK)
+    program.item(DROP_EPOCH, 0)
+    return program, arrive_all
+
+
+def run_registers(stream):
+    """Register access and errors, then irregular symbol framing."""
+    program = Program(stream, tuned(FREQ_INIT=MATCHED_FREQ, METRIC_SCALE=0x50, CTRL=1, BURST=0))
+    program.play(3 * SYMBOL_CYCLES + 9, 7)
+    program.play(FRAMING_LINE, len(stream) - FRAMING_LINE)
+    program.play_symbols(0, 250)
+    program.idle(400)
+    program.item(LOOP_CHECK)
+    program.item(DROP_EPOCH, 0)
+    return program, arrive_all
+
+
+def run_config_burst(stream):
+    """DR-1: back-to-back configuration writes during traffic."""
+    program = Program(stream, tuned(FREQ_INIT=MATCHED_FREQ))
+    program.play_symbols(0, 200)
+    # Starts after symbol 199's loop update, so the window holds two symbols' decisions and updates
+    program.burst(program.cycle + 11, 2, [(LOOP_GAIN, 0x201), (LOCK_THRESH, 0x050), (METRIC_SCALE, 0x38),
+                                          (CTRL, 0), (CTRL, 1), (LOOP_GAIN, 0x504)])
+    program.play_symbols(200, 30)
+
+    # Second burst with a frequency load, in a gap of the sample stream
+    at = program.cycle + 11
+    program.idle(80)
+    burst = [(FREQ_INIT, (MATCHED_FREQ + 4) & 0xFFFF), (LOOP_GAIN, TUNED_GAIN), (METRIC_SCALE, 0x40),
+             (LOCK_THRESH, TUNED_THRESH), (CTRL, 1)]
+    program.lists[3] = burst
+    program.item(WRITES, 3, at=at)
+    program.registers.update(burst)
+    program.events[at + 50].append(("config", Config.from_registers(program.registers), True))
+    program.play_symbols(230, 26)
+    program.idle(400)
+    program.item(LOOP_CHECK)
+    program.item(DROP_EPOCH, 0)
+    return program, arrive_all
+
+
+RUNS = [("workload", run_workload), ("acquisition", run_acquisition), ("stalls", run_stalls),
+        ("smp_reset", run_smp_reset), ("dec_reset", run_dec_reset), ("hclk_reset", run_hclk_reset),
+        ("registers", run_registers), ("config_burst", run_config_burst)]
+
+
+# Stream
+
+def framing_plan():
+    """Irregular symbol spacing, gaps, cut-off symbols and ignored starts."""
+    return [("symbol", 20), ("symbol", 16), ("symbol", 16), ("abort", 9), ("symbol", 20),
+            ("gapped", 5), ("idle", 13), ("symbol", 31), ("abort", 15), ("symbol", 17),
+            ("symbol", 16), ("idle", 3), ("gapped", 1), ("symbol", 25), ("abort", 1),
+            ("symbol", 20), ("idle", 40), ("blank", 0), ("symbol", 18), ("symbol", 20)]
+
+
+def build_stream():
+    rng = np.random.default_rng(SEED)
+    regular, _ = make_stream(rng, [("symbol", 20)] * REGULAR_SYMBOLS, OFFSET,
+                             amplitude=AMPLITUDE, noise=NOISE, walk=WALK, leak=LEAK)
+    framing, _ = make_stream(rng, framing_plan(), OFFSET, amplitude=AMPLITUDE, noise=NOISE, walk=WALK, leak=LEAK)
+    # sample_start with sample_valid low must be ignored
+    for n, line in enumerate(framing):
+        if line[0] == 0 and n % 5 == 2:
+            framing[n] = (0, 1, line[2])
+    return regular + framing
+
+
+# Files
+
+def header(note):
+    return ("// generated by model/make_cases.py; %s\n"
+            "// carrier offset %d LSB; loop KP_SHIFT %d, KI_SHIFT %d, LOCK_THRESH %d\n"
+            % (note, OFFSET, TUNED_GAIN & 0xF, (TUNED_GAIN >> 8) & 0xF, TUNED_THRESH))
+
+
+def write_stream(path, stream):
+    with open(path, "w") as out:
+        out.write(header("sample stream: {start, valid, sample_data} per smp_clk cycle"))
+        for valid, start, data in stream:
+            out.write("%025x\n" % ((start << 97) | (valid << 96) | data))
+
+
+def entry_word(symbol, outcome, epoch):
+    word = symbol.record
+    word |= symbol.end_cycle << 100
+    word |= outcome << 120
+    word |= epoch << 123
+    word |= (symbol.freq & 0xFFFF) << 128
+    word |= (symbol.e & 0xFFF) << 144
+    word |= symbol.lock << 156
+    return word
+
+
+def write_config(path, name, program):
+    items = program.sorted_items()
+    words = [0] * (CHUNK_BASE + 2 * len(program.chunks))
+    program.params[P_CHUNKS] = len(program.chunks)
+    program.params[P_ITEMS] = len(items)
+    program.params[P_END] = program.cycle
+    for key, value in program.params.items():
+        words[key] = value
+    for index, writes in enumerate(program.lists):
+        assert len(writes) <= (LIST_WORDS - 1) // 2
+        base = LIST_BASE + index * LIST_WORDS
+        words[base] = len(writes)
+        for n, (address, data) in enumerate(writes):
+            words[base + 1 + 2 * n] = address
+            words[base + 2 + 2 * n] = data
+    assert len(items) <= ITEMS
+    for index, item in enumerate(items):
+        base = ITEM_BASE + index * ITEM_WORDS
+        words[base:base + ITEM_WORDS] = item
+    for index, (kind, count, start) in enumerate(program.chunks):
+        words[CHUNK_BASE + 2 * index] = (kind << 28) | count
+        words[CHUNK_BASE + 2 * index + 1] = start
+    with open(path, "w") as out:
+        out.write(header("run %s: parameters, write lists, timed items, program" % name))
+        for word in words:
+            out.write("%08x\n" % word)
+
+
+def write_expected(path, name, program, results, outcomes, epochs):
+    """Distinct entries, then per candidate its entry numbers after the common part and its loop-check values."""
+    items = program.sorted_items()
+    pool = {}
+    tables = []
+    loop_values = []
+    for symbols, trace in results:
+        table = []
+        for symbol, outcome, epoch in zip(symbols, outcomes, epochs):
+            table.append(pool.setdefault(entry_word(symbol, outcome, epoch), len(pool)))
+        tables.append(table)
+        values = []
+        for at, kind, a, b in items:
+            allowed = loop_allowed(trace, at, quiet=(a == 0)) if kind == LOOP_CHECK else []
+            values.append([(1 << 20) | (lock << 16) | f for f, lock in allowed] + [0] * (4 - len(allowed)))
+        loop_values.append(values)
+    count = len(results[0][0])
+    assert all(len(table) == count for table in tables)
+    common = 0
+    while common < count and all(table[common] == common for table in tables):
+        common += 1
+    with open(path, "w") as out:
+        out.write(header("run %s: expected records of %d candidate runs" % (name, len(results))))
+        out.write("%040x\n" % ((common << 96) | (len(results) << 64) | (count << 32) | len(pool)))
+        for word in sorted(pool, key=pool.get):
+            out.write("%040x\n" % word)
+        for table in tables:
+            for number in table[common:]:
+                out.write("%04x\n" % number)
+        for values in loop_values:
+            for row in values:
+                for value in row:
+                    out.write("%06x\n" % value)
+    return len(pool), len(results), count
+
+
+def self_check(stream):
+    """Zero noise and offset decide every pulse; the tuned loop locks from the offset."""
+    rng = np.random.default_rng(1)
+    clean, sent = make_stream(rng, [("symbol", 20)] * 64, 0, amplitude=(26.0, 26.0), noise=0.0, walk=0.0)
+    config = Config(kp_shift=TUNED_GAIN & 0xF, ki_shift=TUNED_GAIN >> 8, lock_thresh=TUNED_THRESH)
+    for segments in (2, 4):
+        symbols = Receiver(segments).run(clean + [(0, 0, 0)] * 40)
+        assert [s.decision for s in symbols] == sent, "clean decisions"
+        assert all(s.metrics[s.decision] >= 62 for s in symbols), "pulse metric"
+
+        symbols = Receiver(segments, config).run(stream[:200 * SYMBOL_CYCLES] + [(0, 0, 0)] * 40)
+        locked = [s.lock for s in symbols]
+        assert 1 in locked[:100], "no lock within 100 symbols"
+        assert np.mean(locked[100:]) > 0.75, "lock lost"
+        error = [((s.freq - MATCHED_FREQ + 32768) & 0xFFFF) - 32768 for s in symbols[100:]]
+        assert max(abs(e) for e in error) < 120, "frequency error"
+        print("model: SEGMENTS %d locks at symbol %d, frequency error %.1f +- %.1f LSB"
+              % (segments, locked.index(1), np.mean(error), np.std(error)))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                      "..", "tests", "cases"))
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+
+    stream = build_stream()
+    self_check(stream)
+    os.makedirs(args.out, exist_ok=True)
+    write_stream(os.path.join(args.out, "stream.hex"), stream)
+
+    for name, make in RUNS:
+        if args.only and name not in args.only:
+            continue
+        program, outcomes = make(stream)
+        for segments in (2, 4):
+            folder = os.path.join(args.out, "seg%d" % segments)
+            os.makedirs(folder, exist_ok=True)
+            results = candidates(program, segments) if program.bursts else [run_model(program, segments)]
+            symbols = results[0][0]
+            items_before = len(program.items)
+            result, epochs = outcomes(program, symbols)
+            sizes = write_expected(os.path.join(folder, name + ".exp"), name, program, results, result, epochs)
+            if segments == 2:
+                del program.items[items_before:]
+            print("%-13s SEGMENTS %d: %d symbols, %d candidates, %d entries, %d cycles"
+                  % (name, segments, sizes[2], sizes[1], sizes[0], program.cycle))
+        write_config(os.path.join(args.out, name + ".cfg"), name, program)
+
+
+if __name__ == "__main__":
+    main()
