@@ -129,7 +129,7 @@ of cases (SR) came from a later reading of the plan and the requirements.
      - Each capture register's clock must arrive no later than its macro's
        clock pin, at both corners in func and capture. The clock tree is
        built for it and a project script checks it.
-     - clock script ``clock-order`` on the routed layout
+     - ``make check-clocks`` (order_dout1_ns lines) on the routed layout
    * - SR-2
      - A reset of one domain asynchronously cleared FIFO state read by
        running logic in the other domain, so an empty flag could change

@@ -1,0 +1,417 @@
+# Clock insertion, skew and SRAM read-capture order of one mode at one corner
+
+source flow/settings.tcl
+set checkpoint [expr {[info exists ::env(CHECKPOINT)] ? $::env(CHECKPOINT) : "build/pnr/7_final.odb"}]
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set scratch [expr {[info exists ::env(CLOCK_DIR)] ? $::env(CLOCK_DIR) : "build/clk"}]
+proc target {name default} {
+    expr {[info exists ::env($name)] ? double($::env($name)) : $default}
+}
+set fast_skew [target FAST_SKEW_NS 0.6]
+set slow_skew [target SLOW_SKEW_NS 0.8]
+set domain_insertion [target DOMAIN_INSERTION_NS 3.5]
+set hclk_insertion [target HCLK_INSERTION_NS 3.0]
+set order_margin [target ORDER_MARGIN_NS 0.0]
+
+# The controllers' own flops sit at the clock pins ahead of the domain
+# trees, so they are reported apart and not held to the tree targets.
+set controller_cells {u_smp_ctrl.* u_dec_ctrl.*}
+
+set lines {}
+set failures 0
+proc item {verdict what figure {limit ""} {detail ""}} {
+    set limit_text [expr {$limit eq "" ? "" : [format "limit %.3f" $limit]}]
+    set text [format "%-4s %-7s %-4s %-36s %-22s %8s %-12s %s" $verdict $::mode $::corner \
+        [lindex $what 0] [lindex $what 1] $figure $limit_text $detail]
+    lappend ::lines [string trimright $text]
+    puts [string trimright $text]
+    if {$verdict eq "FAIL"} {
+        incr ::failures
+    }
+}
+proc stop {reason} {
+    item FAIL {session -} - "" $reason
+    finish
+}
+proc finish {} {
+    set verdict [expr {$::failures ? "FAIL" : "PASS"}]
+    set last "clocks $::mode $::corner: $verdict ([llength $::lines] lines, $::failures failed) on $::checkpoint, parasitics from $::parasitics"
+    puts $last
+    if {[info exists ::env(REPORT)]} {
+        file mkdir [file dirname $::env(REPORT)]
+        set handle [open $::env(REPORT) w]
+        puts $handle [join [concat $::lines [list $last]] "\n"]
+        close $handle
+    }
+    exit [expr {$::failures ? 1 : 0}]
+}
+set parasitics none
+
+# views of the corner
+if {![dict exists $mode_sdcs $mode]} {
+    stop "no constraints for mode $mode"
+}
+switch $corner {
+    slow {
+        set libs $slow_libs
+        set library sky130_fd_sc_hd__ss_100C_1v60
+        set corner_name ss_100C_1v60
+        set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+    }
+    fast {
+        set libs $fast_libs
+        set library sky130_fd_sc_hd__ff_n40C_1v95
+        set corner_name ff_n40C_1v95
+        set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+    }
+    default {
+        stop "no corner $corner"
+    }
+}
+set_thread_count $threads
+foreach lib $libs {
+    read_liberty $lib
+}
+read_liberty $sram_lib
+if {[llength [get_libs -quiet $library]] != 1 || [llength [get_lib_cells -quiet $library/sky130_fd_sc_hd__clkbuf_16]] != 1} {
+    stop "library $library is not loaded"
+}
+if {[llength [get_lib_cells -quiet */$sram]] != 1} {
+    stop "SRAM view $sram is not loaded"
+}
+if {![file exists $checkpoint]} {
+    stop "no checkpoint $checkpoint"
+}
+read_db $checkpoint
+
+# constraints with the tree built
+set ::clock_tree_built 1
+read_sdc [dict get $mode_sdcs $mode]
+set_propagated_clock [all_clocks]
+
+# parasitics: the sign-off extraction where given, else our own
+if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
+    set spef [lindex [glob -nocomplain $::env(SPEF_DIR)/parasitics/$corner_name.spef $::env(SPEF_DIR)/$corner_name.spef] 0]
+    if {$spef eq ""} {
+        stop "no $corner_name.spef in $::env(SPEF_DIR)"
+    }
+    set parasitics "sign-off SPEF $spef"
+} else {
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL"} {
+            incr routed
+        }
+    }
+    if {$routed == 0} {
+        stop "checkpoint has no routing to extract"
+    }
+    set spef $scratch/${mode}_$corner_name.spef
+    file mkdir $scratch
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    set parasitics "extract_parasitics with [file tail $rules]"
+}
+read_spef $spef
+
+# Every driven net on a clock path must carry parasitics, so an unrouted
+# net fails here rather than passing with zero wire.
+sta::with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
+}
+set unannotated {}
+foreach line [split $annotation "\n"] {
+    if {[regexp {^\s+(\S+/\S+)\s*$} $line -> name]} {
+        lappend unannotated $name
+    }
+}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count]} {
+    stop "parasitic annotation report not understood"
+}
+
+# sinks of each clock: register and macro clock pins
+set sinks {}
+set controller_sinks {}
+set clock_pin_of {}
+foreach pin [all_registers -clock_pins] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    dict lappend clock_pin_of $cell $pin
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {[llength $clocks] == 0} {
+        continue
+    }
+    set key [expr {[llength $clocks] == 1 ? [lindex $clocks 0] : [join [lsort $clocks] +]}]
+    set apart 0
+    foreach pattern $controller_cells {
+        if {[string match $pattern $cell]} {
+            set apart 1
+        }
+    }
+    if {$apart} {
+        dict lappend controller_sinks $key $pin
+    } else {
+        dict lappend sinks $key $pin
+    }
+}
+
+proc arrival {pin side edge} {
+    set value [get_property $pin arrival_${side}_$edge]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        return ""
+    }
+    return $value
+}
+
+# Insertion is the late arrival of the rising edge from the clock's source
+# pin, through the controller for a generated clock. Skew is the spread of
+# the same figure over the clock's sinks.
+proc spread {pins} {
+    set worst ""
+    set best ""
+    set total 0.0
+    foreach pin $pins {
+        set value [arrival $pin max rise]
+        if {$value eq ""} {
+            return [list error [get_full_name $pin]]
+        }
+        set total [expr {$total + $value}]
+        if {$worst eq "" || $value > [lindex $worst 0]} {
+            set worst [list $value [get_full_name $pin]]
+        }
+        if {$best eq "" || $value < [lindex $best 0]} {
+            set best [list $value [get_full_name $pin]]
+        }
+    }
+    return [list ok $best $worst [expr {$total / [llength $pins]}]]
+}
+
+# targets of each mode: clock, skew limit, insertion limit
+switch $mode {
+    func {
+        set checked [list smp_clk_gen $fast_skew $domain_insertion dec_clk_gen $fast_skew $domain_insertion hclk $slow_skew $hclk_insertion]
+        set expected {smp_clk smp_clk_gen dec_clk dec_clk_gen hclk test_clk}
+    }
+    capture {
+        set checked [list smp_clk_gen $fast_skew $domain_insertion dec_clk_gen $fast_skew $domain_insertion test_clk $slow_skew ""]
+        set expected {smp_clk smp_clk_gen dec_clk dec_clk_gen test_clk}
+    }
+    shift {
+        set checked [list smp_clk_gen $slow_skew "" dec_clk_gen $slow_skew "" test_clk $slow_skew ""]
+        set expected {test_clk smp_clk_gen dec_clk_gen}
+    }
+}
+foreach name $expected {
+    if {[llength [get_clocks -quiet $name]] != 1} {
+        item FAIL [list $name clock] - "" "clock $name is not defined in $mode"
+    }
+}
+set mixed [lsearch -all -inline [dict keys $sinks] *+*]
+foreach key $mixed {
+    item FAIL [list $key clock_pins] [llength [dict get $sinks $key]] "" "clock pins reached by more than one clock"
+}
+
+foreach {name skew_limit insertion_limit} $checked {
+    if {![dict exists $sinks $name]} {
+        item FAIL [list $name clock_pins] 0 "" "no register or macro clock pin on $name"
+        continue
+    }
+    set pins [dict get $sinks $name]
+    set result [spread $pins]
+    if {[lindex $result 0] ne "ok"} {
+        item FAIL [list $name insertion] - "" "no arrival at [lindex $result 1]"
+        continue
+    }
+    lassign $result - best worst mean
+    set macros [llength [lsearch -all [lmap pin $pins {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock}] 1]]
+    set detail [format "min %.3f mean %.3f over %d pins (%d on macros), latest %s" [lindex $best 0] $mean [llength $pins] $macros [lindex $worst 1]]
+    set figure [format %.3f [lindex $worst 0]]
+    if {$insertion_limit eq ""} {
+        item INFO [list $name insertion_max_ns] $figure "" $detail
+    } else {
+        item [expr {$figure <= $insertion_limit ? "PASS" : "FAIL"}] [list $name insertion_max_ns] $figure $insertion_limit $detail
+    }
+    set skew [format %.3f [expr {[lindex $worst 0] - [lindex $best 0]}]]
+    item [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}] [list $name skew_ns] $skew $skew_limit \
+        [format "%s %.3f to %s %.3f" [lindex $worst 1] [lindex $worst 0] [lindex $best 1] [lindex $best 0]]
+}
+
+# clocks without a target of their own in this mode
+dict for {name pins} $sinks {
+    if {$name in [lmap {checked_name - -} $checked {set checked_name}] || $name in $mixed} continue
+    set result [spread $pins]
+    if {[lindex $result 0] ne "ok"} {
+        item FAIL [list $name insertion] - "" "no arrival at [lindex $result 1]"
+        continue
+    }
+    lassign $result - best worst mean
+    item INFO [list $name insertion_max_ns] [format %.3f [lindex $worst 0]] "" \
+        [format "min %.3f mean %.3f over %d pins, no target in %s" [lindex $best 0] $mean [llength $pins] $mode]
+}
+dict for {name pins} $controller_sinks {
+    set result [spread $pins]
+    if {[lindex $result 0] ne "ok"} {
+        item FAIL [list $name controller] - "" "no arrival at [lindex $result 1]"
+        continue
+    }
+    lassign $result - best worst mean
+    item INFO [list $name controller_insertion_ns] [format %.3f [lindex $worst 0]] "" \
+        [format "min %.3f over %d controller flops, not a tree sink" [lindex $best 0] [llength $pins]]
+}
+
+# clock path of a sink, from the sink back to the first cell that is not a
+# buffer, an inverter or a clock gate
+proc clock_path {pin} {
+    set path [list $pin]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            break
+        }
+        set driver ""
+        foreach candidate [get_pins -quiet -of_objects $net] {
+            if {[get_property $candidate direction] eq "output"} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        lappend path $driver
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[regexp {__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)} $master]} {
+            set pin [get_pins [get_full_name $cell]/A]
+        } elseif {[regexp {__s?dlclkp} $master]} {
+            set pin [get_pins [get_full_name $cell]/CLK]
+        } else {
+            break
+        }
+        lappend path $pin
+    }
+    return $path
+}
+proc inverting {path} {
+    set count 0
+    foreach pin $path {
+        if {[get_property $pin direction] eq "output" &&
+            [regexp {__(clk)?inv} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            incr count
+        }
+    }
+    return [expr {$count % 2}]
+}
+
+# Read data changes right after the next rising edge at the macro, which
+# static timing does not see, because the view launches it from the falling
+# edge. Each register that takes a macro's read data must therefore be clocked
+# no later than the macro. The margin is the macro's early arrival less the
+# register's late arrival, with the shared part of their clock paths credited.
+if {$mode in {func capture}} {
+    set registers {}
+    foreach cell [all_registers -cells] {
+        dict set registers [get_full_name $cell] 1
+    }
+    set macros [lsort [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[[$inst getMaster] getName] eq $sram ? [$inst getName] : [continue]}
+    }]]
+    if {[llength $macros] == 0} {
+        item FAIL {order macros} 0 "" "no $sram instance"
+    }
+    foreach macro $macros {
+        foreach port {1 0} {
+            set captured {}
+            foreach out [get_pins $macro/dout${port}*] {
+                set front [list $out]
+                set seen {}
+                for {set level 0} {$level < 16 && [llength $front]} {incr level} {
+                    set next {}
+                    foreach pin $front {
+                        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+                            if {[get_property $load direction] ne "input" || [dict exists $seen [get_full_name $load]]} continue
+                            dict set seen [get_full_name $load] 1
+                            set cell [get_full_name [get_cells -of_objects $load]]
+                            if {$cell eq $macro} continue
+                            if {[dict exists $registers $cell]} {
+                                dict set captured $cell 1
+                            } else {
+                                lappend next {*}[get_pins -quiet -of_objects [get_cells $cell] -filter "direction==output"]
+                            }
+                        }
+                    }
+                    set front $next
+                }
+            }
+            set item [list [string map {\\ {}} $macro] order_dout${port}_ns]
+            if {[dict size $captured] == 0} {
+                if {$port == 1} {
+                    item FAIL $item - "" "no register takes dout1"
+                } else {
+                    item INFO $item - "" "no register takes dout0"
+                }
+                continue
+            }
+            set macro_clock [get_pins $macro/clk$port]
+            set macro_path [clock_path $macro_clock]
+            set macro_early [arrival $macro_clock min rise]
+            set macro_late [arrival $macro_clock max rise]
+            set worst ""
+            foreach cell [dict keys $captured] {
+                set clock_pin [expr {[dict exists $clock_pin_of $cell] ? [lindex [dict get $clock_pin_of $cell] 0] : ""}]
+                set register_late [expr {$clock_pin eq "" ? "" : [arrival $clock_pin max rise]}]
+                if {$register_late eq "" || $macro_early eq ""} {
+                    set worst [list "" $cell 0]
+                    break
+                }
+                set register_path [clock_path $clock_pin]
+                set credit 0.0
+                set shared ""
+                set from_root_a [lreverse $macro_path]
+                set from_root_b [lreverse $register_path]
+                for {set i 0} {$i < [llength $from_root_a] && $i < [llength $from_root_b]} {incr i} {
+                    if {[get_full_name [lindex $from_root_a $i]] ne [get_full_name [lindex $from_root_b $i]]} break
+                    set shared [lindex $from_root_a $i]
+                    set below [lrange $from_root_a $i end]
+                }
+                if {$shared ne ""} {
+                    set edge [expr {[inverting [lrange $below 1 end]] ? "fall" : "rise"}]
+                    set credit [expr {[arrival $shared max $edge] - [arrival $shared min $edge]}]
+                }
+                set margin [expr {$macro_early - $register_late + $credit}]
+                if {$worst eq "" || $margin < [lindex $worst 0]} {
+                    set worst [list $margin $cell $register_late $credit [expr {$shared eq "" ? "none" : [get_full_name $shared]}]]
+                }
+            }
+            if {[lindex $worst 0] eq ""} {
+                item FAIL $item - "" "no clock arrival at [lindex $worst 1] or $macro/clk$port"
+                continue
+            }
+            lassign $worst margin cell register_late credit shared
+            set figure [format %.3f $margin]
+            item [expr {$figure >= $order_margin ? "PASS" : "FAIL"}] $item $figure $order_margin \
+                [format "%d registers, worst %s late %.3f, clk%d early %.3f late %.3f, credit %.3f from %s" \
+                    [dict size $captured] $cell $register_late $port $macro_early $macro_late $credit $shared]
+        }
+    }
+}
+
+# nets on the measured clock paths without parasitics
+set clock_nets {}
+dict for {name pins} $sinks {
+    foreach pin $pins {
+        foreach step [clock_path $pin] {
+            if {[get_property $step direction] eq "output"} {
+                dict set clock_nets [get_full_name $step] 1
+            }
+        }
+    }
+}
+set bare [lmap name $unannotated {expr {[dict exists $clock_nets $name] ? $name : [continue]}}]
+if {[llength $bare]} {
+    item FAIL {parasitics clock_drivers} [llength $bare] "" "clock drivers without parasitics, first [lindex $bare 0]"
+} else {
+    item INFO {parasitics unannotated} $unannotated_count "" "drivers without parasitics, none on a clock path"
+}
+
+finish

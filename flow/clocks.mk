@@ -1,0 +1,41 @@
+# Clock insertion, skew and SRAM read-capture order on a routed checkpoint
+
+CLOCK_CHECKPOINT ?= build/pnr/7_final.odb
+CLOCK_DIR ?= build/clk
+CLOCK_REPORTS ?= $(CLOCK_DIR)/reports
+CLOCK_MODES ?= func shift capture
+CLOCK_CORNERS ?= slow fast
+
+# SPEF_DIR, when set, names a sign-off output folder (or its parasitics/
+# folder), whose CORNER.spef files are read in place of our own extraction.
+# FAST_SKEW_NS, SLOW_SKEW_NS, DOMAIN_INSERTION_NS, HCLK_INSERTION_NS and
+# ORDER_MARGIN_NS override the targets.
+
+.PHONY: check-clocks
+
+# Every mode and corner runs, even after a failure, so that the summary is whole.
+check-clocks:
+	@mkdir -p $(CLOCK_REPORTS)
+	@rm -f $(CLOCK_REPORTS)/clocks_*.txt
+	@status=0; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    MODE=$$mode CORNER=$$corner CHECKPOINT=$(CLOCK_CHECKPOINT) CLOCK_DIR=$(CLOCK_DIR) \
+	      REPORT=$(CLOCK_REPORTS)/clocks_$${mode}_$$corner.txt \
+	      $(PNR_RUN) flow/check_clocks.tcl > $(CLOCK_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
+	    if [ -s $(CLOCK_REPORTS)/clocks_$${mode}_$$corner.txt ]; then \
+	      tail -n 1 $(CLOCK_REPORTS)/clocks_$${mode}_$$corner.txt; \
+	    else \
+	      echo "clocks $$mode $$corner: FAIL, no report (see $(CLOCK_DIR)/clocks_$${mode}_$$corner.log)"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	{ grep -h -v '^clocks ' $(CLOCK_REPORTS)/clocks_*_*.txt | grep '^FAIL'; \
+	  grep -h '^clocks ' $(CLOCK_REPORTS)/clocks_*_*.txt; \
+	  for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	    [ -s $(CLOCK_REPORTS)/clocks_$${mode}_$$corner.txt ] || echo "clocks $$mode $$corner: FAIL, no report"; \
+	  done; done; \
+	  echo "check-clocks: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ) on $(CLOCK_CHECKPOINT)"; \
+	} > $(CLOCK_REPORTS)/clocks_summary.txt; \
+	tail -n 1 $(CLOCK_REPORTS)/clocks_summary.txt; \
+	exit $$status
