@@ -22,10 +22,10 @@ SYN := build/syn
 PNR_DIR := build/pnr
 FLOW_DEPS := flow/settings.tcl flow/load.tcl $(SDC_FILES)
 
-.PHONY: all syn units floorplan pdn scan_swap place cts route finish gds modes congestion check-plan ci-place early signoff clean-pnr
+.PHONY: all syn units floorplan pdn scan_swap place cts groute route finish eco gds picture modes congestion check-plan ci-place early signoff clean-pnr
 .DELETE_ON_ERROR:
 
-all: gds
+all: gds picture
 
 # run-time copies of the SRAM views
 # The LEF gets a gate area on each input so that antenna repair protects
@@ -38,9 +38,21 @@ $(SRAM_LIB): $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 	mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
+# Results follow the content of their inputs, not their dates: each has a
+# stamp holding a hash of its inputs, rewritten only when that hash changes.
+STAMPS := $(PNR_DIR)/stamps
+define hash_inputs
+@mkdir -p $(@D); hash=$$(sha256sum $(filter-out FORCE,$^) | cut -c1-64 | sha256sum | cut -c1-64); \
+  test "$$hash" = "$$(cat $@ 2>/dev/null)" || echo $$hash > $@
+endef
+.PHONY: FORCE
+FORCE:
+
 # synthesis
 syn: $(SYN)/ppmr_rx.v
-$(SYN)/ppmr_rx.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SRAM_LIB)
+$(SYN)/stamp.sha: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(SRAM_LIB) FORCE
+	$(hash_inputs)
+$(SYN)/ppmr_rx.v: $(SYN)/stamp.sha
 	mkdir -p $(SYN)
 	$(SYNTH_RUN) $(SYN) $(THREADS) $(SEGMENTS) $(SRAM_LIB) 0 $(RTL_FILES) 2>&1 | tee $(SYN)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -51,23 +63,51 @@ $(SYN)/units/units.txt: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/unit_cell
 	$(SYNTH_RUN) $(SYN)/units $(THREADS) $(SEGMENTS) $(SRAM_LIB) 1 $(RTL_FILES) > $(SYN)/units/synth.log 2>&1
 	python3 flow/unit_cells.py $(SYN)/units/ppmr_rx_units.v $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB) | tee $@
 
-# layout, one checkpoint a stage
+# layout, one checkpoint a stage; the folders reach the scripts through the
+# environment
+export PNR_DIR
+export SYN_DIR := $(SYN)
+HOLD_MODES := func capture shift
+run_stage = $(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(PNR_DIR)/logs/$(2).log; test $${PIPESTATUS[0]} -eq 0
+run_hold = for mode in $(HOLD_MODES); do \
+	  MODE=$$mode CHECKPOINT=$(1) $(PNR_RUN) flow/hold.tcl 2>&1 | tee $(PNR_DIR)/logs/$(1)_hold_$$mode.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+# stage target, script, checkpoint, inputs, and "hold" for hold repair in
+# each mode after the script
 define stage
-$(1): $(PNR_DIR)/$(2).odb
-$(PNR_DIR)/$(2).odb: flow/$(1).tcl $(3) $(FLOW_DEPS)
+$(1): $(PNR_DIR)/$(3).odb
+$(STAMPS)/$(3).sha: flow/$(2).tcl $(4) $(FLOW_DEPS) Makefile tools/tools.mk $(wildcard tools/hooks/*.tcl) FORCE
+	$$(hash_inputs)
+$(PNR_DIR)/$(3).odb: $(STAMPS)/$(3).sha
 	mkdir -p $(PNR_DIR)/logs
-	$(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(PNR_DIR)/logs/$(2).log; test $$$${PIPESTATUS[0]} -eq 0
+	$$(call run_stage,$(2),$(3))
+	$(if $(5),$$(call run_hold,$(3)))
 endef
 
-$(eval $(call stage,floorplan,1_floorplan,$(SYN)/ppmr_rx.v $(SRAM_LEF) constraints/pin_order.txt))
-$(eval $(call stage,pdn,2_pdn,$(PNR_DIR)/1_floorplan.odb))
-$(eval $(call stage,scan_swap,3_scan,$(PNR_DIR)/2_pdn.odb))
-$(eval $(call stage,place,4_place,$(PNR_DIR)/3_scan.odb))
-$(eval $(call stage,cts,5_cts,$(PNR_DIR)/4_place.odb))
-$(eval $(call stage,route,6_route,$(PNR_DIR)/5_cts.odb))
-$(eval $(call stage,finish,7_final,$(PNR_DIR)/6_route.odb))
+$(eval $(call stage,floorplan,floorplan,1_floorplan,$(SYN)/ppmr_rx.v $(SRAM_LEF) constraints/pin_order.txt))
+$(eval $(call stage,pdn,pdn,2_pdn,$(PNR_DIR)/1_floorplan.odb))
+$(eval $(call stage,scan_swap,scan_swap,3_scan,$(PNR_DIR)/2_pdn.odb))
+$(eval $(call stage,place,place,4_place,$(PNR_DIR)/3_scan.odb flow/scan_stitch.tcl))
+$(eval $(call stage,cts,cts,5_cts,$(PNR_DIR)/4_place.odb flow/hold.tcl,hold))
+$(eval $(call stage,groute,route,6_groute,$(PNR_DIR)/5_cts.odb flow/hold.tcl,hold))
+$(eval $(call stage,route,detail_route,6_route,$(PNR_DIR)/6_groute.odb))
+$(eval $(call stage,finish,finish,7_final,$(PNR_DIR)/6_route.odb))
 
-# GDS streamed by KLayout from the final DEF, with the kit's cell and SRAM layouts
+# ECO on the routed database, one round a mode; a round with nothing failing
+# changes nothing, and the last adds the fill
+eco: $(PNR_DIR)/8_eco.odb
+$(STAMPS)/8_eco.sha: flow/eco.tcl $(PNR_DIR)/6_route.odb $(FLOW_DEPS) Makefile tools/tools.mk FORCE
+	$(hash_inputs)
+$(PNR_DIR)/8_eco.odb: $(STAMPS)/8_eco.sha
+	mkdir -p $(PNR_DIR)/logs
+	input=6_route; last=$(lastword $(HOLD_MODES)); for mode in $(HOLD_MODES); do \
+	  MODE=$$mode ECO_INPUT=$$input ECO_LAST=$$([ $$mode = $$last ] && echo 1 || echo 0) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/8_eco_$$mode.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; input=8_eco; \
+	done
+
+# GDS streamed by KLayout from a DEF, with the kit's cell and SRAM layouts
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 LYT := $(PNR_DIR)/klayout.lyt
 $(LYT): $(SRAM_LEF)
@@ -75,12 +115,23 @@ $(LYT): $(SRAM_LEF)
 	  --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF) \
 	  --reference-dir $(PNR_DIR)
 
-gds: $(PNR_DIR)/7_final.gds
-$(PNR_DIR)/7_final.gds: $(PNR_DIR)/7_final.odb $(LYT)
-	$(KLAYOUT) -zz -rd design_name=ppmr_rx -rd in_def=$(PNR_DIR)/7_final.def \
+define stream
+$(PNR_DIR)/$(1).gds: $(PNR_DIR)/$(1).odb $(LYT)
+	$(KLAYOUT) -zz -rd design_name=ppmr_rx -rd in_def=$(PNR_DIR)/$(1).def \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(KIT)/sky130_sram_macros/gds/$(SRAM).gds" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(LYT) -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PNR_DIR)/logs/7_gds.log; test $${PIPESTATUS[0]} -eq 0
+	  -rd seal_file="" -rd out_file=$$@ -rd tech_file=$(LYT) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PNR_DIR)/logs/$(1)_gds.log; test $$$${PIPESTATUS[0]} -eq 0
+endef
+$(eval $(call stream,7_final))
+$(eval $(call stream,8_eco))
+
+gds: $(PNR_DIR)/7_final.gds $(PNR_DIR)/8_eco.gds
+
+# layout picture of the final database for the documents
+picture: doc/images/ppmr_rx_layout.png
+doc/images/ppmr_rx_layout.png: $(PNR_DIR)/8_eco.odb flow/picture.tcl
+	mkdir -p $(@D)
+	PICTURE=$@ QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(PNR_DIR)/logs/picture.log; test $${PIPESTATUS[0]} -eq 0
 
 # timing of each mode on a checkpoint (default: the placement)
 CHECKPOINT ?= 4_place
@@ -109,8 +160,12 @@ ci-place: $(PNR_DIR)/4_place.odb
 early: $(PNR_DIR)/4_place.odb
 	signoff run signoff/ppmr_rx.toml --early $(PNR_DIR)/4_place.def
 
-signoff: $(PNR_DIR)/7_final.gds
+signoff: $(PNR_DIR)/8_eco.gds
 	signoff run signoff/ppmr_rx.toml
 
 clean-pnr:
 	rm -rf $(PNR_DIR)
+
+# own checks of the netlist and of the clock trees
+include tests/netlist.mk
+include flow/clocks.mk

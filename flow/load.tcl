@@ -1,6 +1,6 @@
 # Libraries, the previous stage's database and one mode's constraints, for
 # every stage after the floorplan. With corners {slow fast} the fast
-# libraries are read too, for the scenes of flow/scenes.tcl.
+# libraries are read too, each corner a scene.
 
 if {![info exists mode]} {
     set mode func
@@ -20,6 +20,14 @@ foreach corner $corners {
 }
 read_liberty $sram_lib
 read_db $results/$previous.odb
+
+# With both corners, each is a scene of its own before the constraints are
+# read, so that port budgets find the mean clock arrival at each corner.
+if {[llength $corners] > 1} {
+    foreach corner $corners {
+        define_scene $corner -liberty [concat [set ${corner}_libs] [list $sram_lib]]
+    }
+}
 read_sdc [dict get $mode_sdcs $mode]
 source $platform/setRC.tcl
 set_dont_use $dont_use

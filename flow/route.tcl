@@ -1,11 +1,11 @@
-# Global routing, repair on routed estimates, antenna repair and detailed routing
+# Global routing and setup repair on routed estimates; hold follows one mode
+# at a time in flow/hold.tcl, and flow/detail_route.tcl routes the result
 
 source flow/settings.tcl
 set previous 5_cts
 set corners {slow fast}
 set tree_built 1
 source flow/load.tcl
-source flow/scenes.tcl
 foreach hook [glob -nocomplain $hooks/route.tcl] {
     source $hook
 }
@@ -20,18 +20,7 @@ global_route -congestion_report_file $reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
-# routes of the cells that repair moved, then the antenna diodes
-global_route -start_incremental
-global_route -end_incremental
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
-check_placement -verbose
-
-detailed_route -output_drc $reports/6_route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
-check_antennas -report_file $reports/6_antennas.rpt
-
-write_db $results/6_route.odb
-write_def $results/6_route.def
+write_db $results/6_groute.odb

@@ -47,6 +47,10 @@ foreach inst [$block getInsts] {
         [$scan findITerm $pin] connect $net
     }
     [$scan findITerm SCE] connect $scan_enable
+    # the twin keeps the flop's placement region
+    if {[set group [$inst getGroup]] ne "NULL"} {
+        $group addInst $scan
+    }
     odb::dbInst_destroy $inst
     incr swapped
 }

@@ -16,9 +16,11 @@ set views build/kit
 set sram_lef $views/$sram.lef
 set sram_lib $views/${sram}_TT_1p8V_25C.lib
 
-set netlist build/syn/ppmr_rx.v
-set results build/pnr
-set reports build/pnr/reports
+# The Makefile names the folders; a working copy of the flow writes elsewhere.
+set synthesis [expr {[info exists ::env(SYN_DIR)] ? $::env(SYN_DIR) : "build/syn"}]
+set results [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+set netlist $synthesis/ppmr_rx.v
+set reports $results/reports
 set sdc_dir constraints
 set func_sdc $sdc_dir/ppmr_rx_func.sdc
 set mode_sdcs [dict create func $func_sdc shift $sdc_dir/ppmr_rx_shift.sdc capture $sdc_dir/ppmr_rx_capture.sdc]
@@ -49,6 +51,7 @@ set pin_size_north {0.28 2.0}
 set pin_size_west {2.0 0.30}
 set north_margin 40.0
 set control_cells {u_smp_ctrl.* u_dec_ctrl.* u_hclk_mux.*}
+
 set control_width 80.0
 set control_depth 120.0
 set west_first 40.0
@@ -97,8 +100,15 @@ set clock_min_layer met3
 # clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_ndr clock_double
+set clock_roots {u_smp_ctrl.u_out_gate u_dec_ctrl.u_out_gate u_hclk_mux.u_cell}
 set setup_margin 0.0
-set hold_margin 0.15
+# Hold is repaired one mode at a time at both corners, as sign-off times it.
+set hold_margin 0.10
+set hold_modes {func capture shift}
+# Each SRAM clock pin is delayed behind its own buffer, so that its read data
+# is never taken late by a capture register clocked after the macro.
+set macro_clock_delay sky130_fd_sc_hd__clkbuf_2
 
 # routing
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
@@ -106,3 +116,6 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_margin 30
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# ECO
+set eco_hold_margin 0.03

@@ -1,14 +1,15 @@
 include = "signoff/ppmr_rx.limits.toml"
 design = "design.json"
 
-# stage = "4_place" judges the placed layout, as for an early check
+# stage = "4_place" judges the placed layout, as for an early check; 8_eco is
+# the routed database after the ECO rounds
 [vars]
-stage = "7_final"
+stage = "8_eco"
 
 [files]
 synth = "build/syn/ppmr_rx.v"
 def = "build/pnr/$stage.def"
-gds = "build/pnr/7_final.gds"
+gds = "build/pnr/8_eco.gds"
 
 [[mode]]
 name = "func"
