@@ -263,7 +263,8 @@ acknowledged.
   writes leave the loop state unchanged.
 - The set is sent again after hresetn, with the reset values and the flag,
   and again whenever the smp domain leaves reset, with the current values and
-  the flag.
+  the flag. A set still in transit when hresetn falls is lost: the smp copy
+  keeps its values until the default set arrives after the release.
 - The smp side applies a set as soon as it captures it. METRIC_SCALE is taken
   once per symbol, when the symbol is decided; the loop gains, TRACK_EN and
   LOCK_THRESH at the next loop update. The time from the write to the capture

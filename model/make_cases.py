@@ -4,6 +4,7 @@
 import argparse
 import copy
 import itertools
+import math
 import os
 import sys
 from collections import defaultdict
@@ -11,7 +12,8 @@ from collections import defaultdict
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from ppmr_model import DECIDE_EDGE, UPDATE_EDGE, Config, Receiver, make_stream  # noqa: E402
+from ppmr_model import (DECIDE_EDGE, UPDATE_EDGE, Config, Receiver, make_stream,  # noqa: E402
+                        pack_lanes)
 
 # Registers
 CTRL, FREQ_INIT, LOOP_GAIN, METRIC_SCALE, LOCK_THRESH, BURST = 0x004, 0x008, 0x00C, 0x010, 0x014, 0x018
@@ -30,18 +32,27 @@ TUNED_THRESH = 64
 MATCHED_FREQ = OFFSET & 0xFFFF
 SEED = 20240611
 
-# Shared stream: regular symbols, then an irregular framing section
+# Shared stream: regular symbols, then an irregular framing section and the
+# integrator section
 REGULAR_SYMBOLS = 1024
 SYMBOL_CYCLES = 20
 FRAMING_LINE = REGULAR_SYMBOLS * SYMBOL_CYCLES
 
+# Integrator section: each pulse turns by a fixed step per sample (radians)
+# against the derotation that the model predicts for it, so e keeps one sign
+# and the integrator runs into its limit, first upwards, then downwards.
+LIMIT_GAIN = 0x008          # KP_SHIFT 8, KI_SHIFT 0
+LIMIT_CONFIG = Config(kp_shift=8, ki_shift=0)
+LIMIT_PLAN = [(50, math.pi / 8), (70, -math.pi / 8)]
+LIMIT_AMPLITUDE = 28.0
+
 # Program chunk kinds, as the testbench reads them
-PLAY, IDLE, PAUSE, JUNK = 0, 1, 2, 3
+PLAY, IDLE, PAUSE, JUNK, HOLD = 0, 1, 2, 3, 4
 
 # Timed items of a run, carried out in order by the testbench
 (DROP_RANGE, DROP_EPOCH, LOOP_CHECK, ZERO_CHECK, PAUSED, RESUME, WRITES,
- SMP_RESET, DEC_RESET, STALL) = range(1, 11)
-WRITE_AND_WAIT, HCLK_RESET_AND_WRITE = 1, 2
+ SMP_RESET, DEC_RESET, STALL, READ_BURST, HCLK_CUT) = range(1, 13)
+WRITE_AND_WAIT, HCLK_RESET_AND_WRITE, CAPTURE = 1, 2, 3
 
 # Outcome sets of an expected record
 ARRIVE, DROPPED, LOST = 1, 2, 4
@@ -137,6 +148,21 @@ class Program:
         self.play(next_symbol * SYMBOL_CYCLES - 6, 2, junk=True)
         self.events[self.cycle].append(("reset", Config.from_registers(self.registers), True))
         return at
+
+    def capture(self, line, burst):
+        """Holds line on the bus through a capture with the BURST register at burst.
+
+        The smp domain takes the line once per smp pulse, and the model sees
+        exactly those edges. Nothing of an earlier symbol may be due after
+        this point except its FIFO push, because the dut's smp domain runs
+        idle for an unknown number of edges around the capture.
+        """
+        pulses = min(2, burst & 3)
+        self.chunks.append((HOLD, pulses, line))
+        self.item(PAUSED, CAPTURE, burst)
+        self.item(RESUME)
+        for _ in range(pulses):
+            self.lines.append(self.stream[line])
 
     def sorted_items(self):
         return [(at, kind, a, b) for at, _, kind, a, b in sorted(self.items)]
@@ -251,6 +277,9 @@ def run_acquisition(stream):
     for block in range(15):
         program.play_symbols(block * 10, 10)
         program.item(LOOP_CHECK, 1)
+        # Back-to-back FREQ_WORD reads while the word still moves every symbol
+        if block == 1:
+            program.item(READ_BURST, 40)
 
     # METRIC_SCALE while locked
     program.play_symbols(150, 1)
@@ -438,12 +467,18 @@ def run_hclk_reset(stream):
     """hresetn alone after programming, while a frame is being sent.
 
     Covers DR-8 (a write and a read in the first cycle after the release)
-    and DR-7 (the default set with the load flag reaches the loop).
+    and DR-7 (the default set with the load flag reaches the loop). hresetn
+    first falls just after a METRIC_SCALE write has raised its request, and
+    stays low for 60 symbols: the cut set must never reach smp, which keeps
+    the programmed set until the default set comes after the release.
     """
     program = Program(stream, tuned(FREQ_INIT=MATCHED_FREQ, METRIC_SCALE=40))
-    program.play_symbols(0, 260)
+    program.play_symbols(0, 200)
+    program.item(LOOP_CHECK, 1)
+    program.lists[2] = [(METRIC_SCALE, 0x2C)]
+    program.item(HCLK_CUT, 2)
+    program.play_symbols(200, 60)
     program.idle(40)
-    program.item(LOOP_CHECK, at=program.cycle - 1)
     program.pause(HCLK_RESET_AND_WRITE, [(METRIC_SCALE, 52)], registers=RESET_VALUES)
     program.item(LOOP_CHECK)
     program.item(RESUME)
@@ -458,7 +493,7 @@ def run_registers(stream):
     """Register access and errors, then irregular symbol framing."""
     program = Program(stream, tuned(FREQ_INIT=MATCHED_FREQ, METRIC_SCALE=0x50, CTRL=1, BURST=0))
     program.play(3 * SYMBOL_CYCLES + 9, 7)
-    program.play(FRAMING_LINE, len(stream) - FRAMING_LINE)
+    program.play(FRAMING_LINE, limit_line(stream) - FRAMING_LINE)
     program.play_symbols(0, 250)
     program.idle(400)
     program.item(LOOP_CHECK)
@@ -491,9 +526,54 @@ def run_config_burst(stream):
     return program, arrive_all
 
 
+def run_integrator_limit(stream):
+    """The integrator held at its upper and then its lower limit (KI_SHIFT 0)."""
+    program = Program(stream, {LOOP_GAIN: LIMIT_GAIN})
+    first = limit_line(stream)
+    symbols = sum(count for count, _ in LIMIT_PLAN)
+    for block in range(symbols // 10):
+        program.play(first + block * 10 * SYMBOL_CYCLES, 10 * SYMBOL_CYCLES)
+        program.item(LOOP_CHECK, 1)
+    program.play_symbols(0, 150)
+    program.idle(400)
+    program.item(LOOP_CHECK)
+    program.item(DROP_EPOCH, 0)
+    return program, arrive_all
+
+
+def run_capture_burst(stream):
+    """At-speed capture bursts in mid-traffic, with the smp and dec counts apart.
+
+    Each capture holds data slot 11 of a symbol whose pulse is at slot 11 or
+    later, so every smp pulse adds a copy of that slot to the symbol. The
+    dec pulses each move one record of the frame being sent, which the
+    testbench accounts for when the capture ends.
+    """
+    program = Program(stream, tuned())
+    program.params[P_STATIC_TEST_CLK] = 1
+    receiver = Receiver(4, program.initial)
+    decisions = [s.decision for s in receiver.run(stream[:FRAMING_LINE])]
+    next_symbol = 0
+    for start, burst in ((259, 0xE), (515, 0x1), (771, 0x4)):
+        symbol = next(n for n in range(start, start + 20) if decisions[n] >= 11)
+        program.play_symbols(next_symbol, symbol - next_symbol)
+        line = symbol * SYMBOL_CYCLES
+        program.play(line, 11)
+        program.capture(line + 11, burst)
+        program.play(line + 12, SYMBOL_CYCLES - 12)
+        next_symbol = symbol + 1
+        program.item(LOOP_CHECK, 1, at=program.cycle + 100)
+    program.play_symbols(next_symbol, 790 - next_symbol)
+    program.idle(400)
+    program.item(LOOP_CHECK)
+    program.item(DROP_EPOCH, 0)
+    return program, arrive_all
+
+
 RUNS = [("workload", run_workload), ("acquisition", run_acquisition), ("stalls", run_stalls),
         ("smp_reset", run_smp_reset), ("dec_reset", run_dec_reset), ("hclk_reset", run_hclk_reset),
-        ("registers", run_registers), ("config_burst", run_config_burst)]
+        ("registers", run_registers), ("config_burst", run_config_burst),
+        ("integrator_limit", run_integrator_limit), ("capture_burst", run_capture_burst)]
 
 
 # Stream
@@ -506,6 +586,37 @@ def framing_plan():
             ("symbol", 20), ("idle", 40), ("blank", 0), ("symbol", 18), ("symbol", 20)]
 
 
+def limit_stream(rng):
+    """Symbols that turn against the derotation of a loop fresh from reset.
+
+    The model runs along with SEGMENTS 4 and LIMIT_CONFIG, so the residual
+    turn of each pulse is LIMIT_STEP whatever the frequency word has become.
+    """
+    receiver = Receiver(4, LIMIT_CONFIG)
+    lines = []
+    for count, step in LIMIT_PLAN:
+        for _ in range(count):
+            pulse = int(rng.integers(16))
+            for slot in range(SYMBOL_CYCLES):
+                cycle = len(lines)
+                value = rng.normal(0.0, NOISE, 8) + 1j * rng.normal(0.0, NOISE, 8)
+                if slot == pulse:
+                    phase, freq = receiver.rotation(cycle)
+                    lanes = np.arange(8)
+                    rotation = 2 * math.pi * ((phase + lanes * freq) & 0xFFFF) / 65536
+                    value = value + LIMIT_AMPLITUDE * np.exp(1j * (rotation + rng.uniform(0, 2 * math.pi)
+                                                                   + lanes * step))
+                i_part = np.clip(np.rint(value.real), -32, 31).astype(np.int64)
+                q_part = np.clip(np.rint(value.imag), -32, 31).astype(np.int64)
+                lines.append((1, 1 if slot == 0 else 0, pack_lanes(i_part, q_part)))
+                receiver.run(lines, first=cycle, stop=cycle + 1)
+    return lines
+
+
+def limit_line(stream):
+    return len(stream) - sum(count for count, _ in LIMIT_PLAN) * SYMBOL_CYCLES
+
+
 def build_stream():
     rng = np.random.default_rng(SEED)
     regular, _ = make_stream(rng, [("symbol", 20)] * REGULAR_SYMBOLS, OFFSET,
@@ -515,7 +626,7 @@ def build_stream():
     for n, line in enumerate(framing):
         if line[0] == 0 and n % 5 == 2:
             framing[n] = (0, 1, line[2])
-    return regular + framing
+    return regular + framing + limit_stream(rng)
 
 
 # Files

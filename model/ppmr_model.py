@@ -237,6 +237,17 @@ class Receiver:
             symbol.index = index
         return self.symbols
 
+    def rotation(self, cycle):
+        """Phase base and frequency word that a valid slot in cycle would be derotated with.
+
+        Call after the cycles before it have run.
+        """
+        freq = self.derotator_freq
+        for due, kind, symbol in self.pending:
+            if due == cycle and kind == "apply":
+                freq = symbol.freq
+        return self.phase, freq
+
     def _cycle(self, cycle, line, events, choose):
         valid, start, data = line
         for kind, value, load in events.get(cycle, []):
