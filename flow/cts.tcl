@@ -14,6 +14,15 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement
 
+# The controllers' cells, the test multiplexer and the clock gates keep the
+# drive they were given. Sized down by load, they cost the trees 0.3 ns.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]] || [$inst getName] in $clock_roots} {
+        $inst setDoNotTouch 1
+    }
+}
+
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -apply_ndr none {*}$cts_args
 
 # trunk nets, driven by the controllers, the test multiplexer or a clkbuf_16,
@@ -33,17 +42,144 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "clock trunk nets with $clock_ndr: $trunks"
 
-# Each SRAM takes its port 1 clock one buffer after the tree, so that its
-# read data changes after every capture register has sampled it.
-set delayed 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set name [string map {. _ / _ \\ {} [ {} ] {}} [$inst getName]]
-    insert_buffer -load_pins [get_pins [$inst getName]/clk1] -buffer_cell $macro_clock_delay \
-        -buffer_name ${name}_clk1_delay -net_name ${name}_clk1
-    incr delayed
+# SRAM read-capture order
+# Port 1 read data changes right after the macro's rising edge, so every
+# register that takes it must be clocked no later than the macro. clk1 is
+# moved off the tree onto the deepest ungated net shared by its capture
+# registers, behind a chain of buffers at least 7% slower than their own
+# branch, so that the margin holds with the derates once the shared part is
+# credited.
+set registers {}
+foreach cell [all_registers -cells] {
+    dict set registers [[sta::sta_to_db_inst $cell] getName] 1
 }
-puts "SRAM clk1 pins behind a delay buffer: $delayed"
+proc clock_nets_up {iterm} {
+    set nets {}
+    set gated 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} break
+        lappend nets [list $net $gated]
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(clk)?(buf|inv)} $master]} {
+            set iterm [$inst findITerm A]
+        } elseif {[regexp {__s?dlclkp} $master]} {
+            set iterm [$inst findITerm CLK]
+            set gated 1
+        } else {
+            break
+        }
+    }
+    return $nets
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_pins [$iterm getName]]
+        }
+    }
+    return ""
+}
+proc capture_registers {macro} {
+    set found {}
+    set front [lmap iterm [$macro getITerms] {
+        expr {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+    }]
+    for {set level 0} {$level < 4 && [llength $front]} {incr level} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {$inst eq $macro} continue
+                if {[dict exists $::registers [$inst getName]]} {
+                    dict set found [$inst getName] $inst
+                } else {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict values $found]
+}
+proc register_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK CLK_N GATE}} {
+            return $iterm
+        }
+    }
+    return ""
+}
+set moved 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set captures [capture_registers $macro]
+    if {[llength $captures] == 0} {
+        error "no capture register on [$macro getName] dout1"
+    }
+    set shared {}
+    foreach register $captures {
+        set ungated [lmap entry [clock_nets_up [register_clock $register]] {
+            expr {[lindex $entry 1] ? [lindex $entry 0] : [continue]}
+        }]
+        if {[llength $ungated] == 0} {
+            set ungated [lmap entry [clock_nets_up [register_clock $register]] {lindex $entry 0}]
+        }
+        if {[llength $shared] == 0} {
+            set shared $ungated
+        } else {
+            set shared [lmap net $shared {expr {$net in $ungated ? $net : [continue]}}]
+        }
+    }
+    if {[llength $shared] == 0} {
+        error "capture registers of [$macro getName] share no clock net"
+    }
+    set common [lindex $shared 0]
+    set source [net_driver $common]
+    set clock_pin [get_pins [$macro getName]/clk1]
+    set name [string map {. _ / _ \\ {} [ {} ] {}} [$macro getName]]
+    set first [insert_buffer -load_pins $clock_pin -buffer_cell $order_buffer -buffer_name ${name}_clk1_order -net_name ${name}_clk1]
+    set first_inst [$block findInst [get_full_name $first]]
+    set input [$first_inst findITerm A]
+    $input disconnect
+    $input connect $common
+    $first_inst setDoNotTouch 1
+    set capture_pins [lmap register $captures {get_pins [[register_clock $register] getName]}]
+    for {set stages 1} {$stages <= 12} {incr stages} {
+        estimate_parasitics -placement
+        set met 1
+        foreach side {max min} {
+            set start [get_property $source arrival_${side}_rise]
+            set branch 0.0
+            foreach pin $capture_pins {
+                set branch [expr {max($branch, [get_property $pin arrival_${side}_rise] - $start)}]
+            }
+            set delayed [expr {[get_property $clock_pin arrival_${side}_rise] - $start}]
+            if {$delayed < $order_ratio * $branch + $order_margin} {
+                set met 0
+            }
+        }
+        if {$met} break
+        set extra [insert_buffer -load_pins $clock_pin -buffer_cell $order_buffer -buffer_name ${name}_clk1_order -net_name ${name}_clk1]
+        [$block findInst [get_full_name $extra]] setDoNotTouch 1
+    }
+    puts [format "%s clk1 on %s behind %d buffers, %d capture registers" [$macro getName] [$common getName] $stages [llength $captures]]
+    incr moved
+}
+puts "SRAM clk1 pins moved behind their capture registers' branch: $moved"
 
 # Port budgets follow the tree, so the constraints are read again with the
 # tree built.

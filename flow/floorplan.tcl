@@ -170,6 +170,28 @@ foreach pattern $control_cells {
     }
 }
 
+# The decision unit and the FIFO storage are held in the middle of the band.
+# Left free, the placer pulls them south toward the write pins of the lower
+# metric buffer row, and the smp tree then has to reach the core's south edge.
+set band_y0 [expr {$upper_top + $macro_halo}]
+foreach {name pattern span} $band_units {
+    lassign $span west east
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {round(($core_x0 + $west * $core_width) * $dbu)}] [expr {round($band_y0 * $dbu)}] \
+        [expr {round(($core_x0 + $east * $core_width) * $dbu)}] [expr {round($core_y1 * $dbu)}]
+    $region setRegionType INCLUSIVE
+    set members [odb::dbGroup_create $region $name]
+    set count 0
+    foreach cell [get_cells -hierarchical $pattern] {
+        $members addInst [$block findInst [get_full_name $cell]]
+        incr count
+    }
+    if {$count == 0} {
+        error "band region $name: no cell matches $pattern"
+    }
+    puts "band region $name: $count cells"
+}
+
 # taps, with rows cut around the macro halos
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
 

@@ -24,6 +24,33 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 repair_design {*}$repair_design_args
 
+# scan_en tree
+# scan_en is held constant in every mode, so repair skips its net and the
+# later stages strip or shrink its buffers as cells off every timed path. The
+# tree is repaired here with the case analysis lifted and a margin for the
+# routed wire, and then kept as it is for the rest of the flow.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 40 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+set scan_enable_nets [list [[ord::get_db_block] findNet scan_en]]
+set scan_enable_cells 0
+for {set i 0} {$i < [llength $scan_enable_nets]} {incr i} {
+    set net [lindex $scan_enable_nets $i]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![regexp {__(buf|inv)_} [[$inst getMaster] getName]]} continue
+        $inst setDoNotTouch 1
+        incr scan_enable_cells
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend scan_enable_nets [$output getNet]
+            }
+        }
+    }
+}
+puts "scan_en tree kept: [llength $scan_enable_nets] nets, $scan_enable_cells buffers and inverters"
+
 detailed_placement
 check_placement -verbose
 

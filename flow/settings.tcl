@@ -55,6 +55,11 @@ set control_cells {u_smp_ctrl.* u_dec_ctrl.* u_hclk_mux.*}
 set control_width 80.0
 set control_depth 120.0
 set west_first 40.0
+# units held in the band, by share of the core width from the west edge
+set band_units {
+    decision_band u_decision.* {0.30 0.48}
+    fifo_band u_fifo.g_entry* {0.50 0.64}
+}
 
 # power grid
 set power_net VPWR
@@ -106,9 +111,10 @@ set setup_margin 0.0
 # Hold is repaired one mode at a time at both corners, as sign-off times it.
 set hold_margin 0.10
 set hold_modes {func capture shift}
-# Each SRAM clock pin is delayed behind its own buffer, so that its read data
-# is never taken late by a capture register clocked after the macro.
-set macro_clock_delay sky130_fd_sc_hd__clkbuf_2
+# SRAM clk1 behind its capture registers' branch, by at least this ratio
+set order_buffer sky130_fd_sc_hd__clkbuf_4
+set order_ratio 1.07
+set order_margin 0.02
 
 # routing
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
