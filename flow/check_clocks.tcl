@@ -232,9 +232,22 @@ foreach {name skew_limit insertion_limit} $checked {
     } else {
         item [expr {$figure <= $insertion_limit ? "PASS" : "FAIL"}] [list $name insertion_max_ns] $figure $insertion_limit $detail
     }
+    # The SRAM clock pins stand behind their capture registers on purpose
+    # (the order check below), so skew is taken over the registers alone.
+    set register_pins {}
+    foreach pin $pins {
+        if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+            lappend register_pins $pin
+        }
+    }
+    if {[llength $register_pins] == 0} {
+        item FAIL [list $name register_pins] 0 "" "no register clock pin on $name"
+        continue
+    }
+    lassign [spread $register_pins] - best worst
     set skew [format %.3f [expr {[lindex $worst 0] - [lindex $best 0]}]]
     item [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}] [list $name skew_ns] $skew $skew_limit \
-        [format "%s %.3f to %s %.3f" [lindex $worst 1] [lindex $worst 0] [lindex $best 1] [lindex $best 0]]
+        [format "%s %.3f to %s %.3f, over %d registers" [lindex $worst 1] [lindex $worst 0] [lindex $best 1] [lindex $best 0] [llength $register_pins]]
 }
 
 # clocks without a target of their own in this mode
