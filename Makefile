@@ -95,8 +95,9 @@ $(eval $(call stage,groute,route,6_groute,$(PNR_DIR)/5_cts.odb flow/hold.tcl,hol
 $(eval $(call stage,route,detail_route,6_route,$(PNR_DIR)/6_groute.odb))
 $(eval $(call stage,finish,finish,7_final,$(PNR_DIR)/6_route.odb))
 
-# ECO on the routed database, one round a mode; a round with nothing failing
-# changes nothing, and the last adds the fill
+# ECO on the routed database, one round a mode. A round with nothing failing
+# changes nothing, and the last adds the fill and fails on any routing or
+# antenna fault.
 eco: $(PNR_DIR)/8_eco.odb
 $(STAMPS)/8_eco.sha: flow/eco.tcl $(PNR_DIR)/6_route.odb $(FLOW_DEPS) Makefile tools/tools.mk FORCE
 	$(hash_inputs)
@@ -110,10 +111,16 @@ $(PNR_DIR)/8_eco.odb: $(STAMPS)/8_eco.sha
 # GDS streamed by KLayout from a DEF, with the kit's cell and SRAM layouts
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 LYT := $(PNR_DIR)/klayout.lyt
-$(LYT): $(SRAM_LEF)
+# The platform's map has no entry for metal fill, so fill would land on the
+# routing layers' own numbers. Each layer's fill goes to its mask layer,
+# datatype 28, as the kit defines it.
+FILL_LAYERS := 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28'
+$(LYT): $(SRAM_LEF) Makefile
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt --output $@ \
 	  --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF) \
 	  --reference-dir $(PNR_DIR)
+	sed -i "/<lefdef>/,/<\/lefdef>/s|<layer-map>layer_map('|<layer-map>layer_map($(FILL_LAYERS);'|" $@
+	test $$(grep -c "met5.FILL : 59/28" $@) -eq 1
 
 define stream
 $(PNR_DIR)/$(1).gds: $(PNR_DIR)/$(1).odb $(LYT)
@@ -132,6 +139,7 @@ picture: doc/images/ppmr_rx_layout.png
 doc/images/ppmr_rx_layout.png: $(PNR_DIR)/8_eco.odb flow/picture.tcl
 	mkdir -p $(@D)
 	PICTURE=$@ QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(PNR_DIR)/logs/picture.log; test $${PIPESTATUS[0]} -eq 0
+	test -s $@
 
 # timing of each mode on a checkpoint (default: the placement)
 CHECKPOINT ?= 4_place
@@ -169,3 +177,14 @@ clean-pnr:
 # own checks of the netlist and of the clock trees
 include tests/netlist.mk
 include flow/clocks.mk
+
+# Continuous integration, the README's test command: the function checks with
+# mutants and coverage, the flow through placement with its checks, the
+# equivalence of the placed netlist with the RTL and the early sign-off run.
+CI_DIR := build/ci
+.PHONY: ci
+ci:
+	signoff run signoff/ppmr_rx.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function -j $(THREADS)
+	$(MAKE) ci-place
+	$(MAKE) equiv
+	signoff run signoff/ppmr_rx.toml --early $(PNR_DIR)/4_place.def --out $(CI_DIR)/early -j $(THREADS)

@@ -1,5 +1,5 @@
-# Layout picture of the final DEF, with the power grid and fill hidden so
-# that cells, macros and clock nets show
+# Layout picture of the final DEF: macros, placed cells and clock nets, with
+# the power grid, signal wires and fill hidden
 
 source flow/settings.tcl
 read_lef $tech_lef
@@ -7,16 +7,32 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_def $results/8_eco.def
 
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible true
-gui::set_display_controls "Misc/Fills" visible false
-gui::set_display_controls "Shape Types/Pins" visible false
-gui::set_display_controls "Layers/met5" visible false
-gui::set_display_controls "Instances/Physical/Fill cell" visible false
-gui::set_display_controls "Instances/Physical/Tap cell" visible false
+# about 1,000 pixels across the die
+set block [ord::get_db_block]
+set resolution [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron] / 1000.0}]
 
-set die [[ord::get_db_block] getDieArea]
-set width_um [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-save_image -resolution [expr {$width_um / 1000.0}] $::env(PICTURE)
+# The viewer draws nothing in a session started with -gui and -exit, so the
+# picture is taken in a viewer opened from the script. At this scale a cell
+# is under two pixels and is left out of the drawing, so the cells and the
+# clock nets are highlighted instead.
+gui::show {
+    gui::fit
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Shape Types/Fills" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isCore] && [$master getType] ni {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+            gui::highlight_inst [$inst getName] 0
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            gui::highlight_net [$net getName] 2
+        }
+    }
+    save_image -resolution $resolution $::env(PICTURE)
+} false

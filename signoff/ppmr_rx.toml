@@ -2,14 +2,16 @@ include = "signoff/ppmr_rx.limits.toml"
 design = "design.json"
 
 # stage = "4_place" judges the placed layout, as for an early check; 8_eco is
-# the routed database after the ECO rounds
+# the routed database after the ECO rounds. pnr names the layout's build
+# folder (signoff run ... -D pnr=build/pnr_fin).
 [vars]
+pnr = "build/pnr"
 stage = "8_eco"
 
 [files]
 synth = "build/syn/ppmr_rx.v"
-def = "build/pnr/$stage.def"
-gds = "build/pnr/8_eco.gds"
+def = "$pnr/$stage.def"
+gds = "$pnr/8_eco.gds"
 
 [[mode]]
 name = "func"
