@@ -178,6 +178,10 @@ clean-pnr:
 include tests/netlist.mk
 include flow/clocks.mk
 
+# equivalence, hand-off views and the shift false path check
+include tools/eqcheck.mk
+include flow/handoff.mk
+
 # Continuous integration, the README's test command: the function checks with
 # mutants and coverage, the flow through placement with its checks, the
 # equivalence of the placed netlist with the RTL and the early sign-off run.

@@ -24,8 +24,13 @@ source [file join [file dirname [info script]] ppmr_rx_common.sdc]
 
 # In shift scan_en selects the scan data pin of every flop and holds every
 # clock gate open, so nothing that reaches a functional data pin or a gate
-# enable is captured; those paths are timed in the other modes.
-set_false_path -to [get_pins -hierarchical {*/D */GATE}]
+# enable is captured; those paths are timed in the other modes. Only register
+# D pins and clock gate enables are named, and make check-shift-paths
+# (flow/check_shift_paths.tcl) proves each of them unobservable in shift.
+set shift_unused_pins [concat \
+    [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name==D"] \
+    [get_pins -hierarchical */GATE]]
+set_false_path -to $shift_unused_pins
 
 # every port under the tester
 set tester [at_mean_arrival test_clk]
