@@ -93,7 +93,7 @@ proc capture_registers {macro} {
     set front [lmap iterm [$macro getITerms] {
         expr {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
     }]
-    for {set level 0} {$level < 4 && [llength $front]} {incr level} {
+    for {set level 0} {$level < 8 && [llength $front]} {incr level} {
         set next {}
         foreach net $front {
             foreach iterm [$net getITerms] {
@@ -157,10 +157,14 @@ foreach macro [$block getInsts] {
     $input disconnect
     $input connect $common
     $first_inst setDoNotTouch 1
+    # The first stage sits at the shared net's driver, so that the wire to
+    # the macro hangs on the chain and not on the capture registers' branch.
+    $first_inst setLocation {*}[[[$block findITerm [get_full_name $source]] getInst] getLocation]
     set capture_pins [lmap register $captures {get_pins [[register_clock $register] getName]}]
     for {set stages 1} {$stages <= 12} {incr stages} {
         estimate_parasitics -placement
         set met 1
+        set missing 0.0
         foreach side {max min} {
             set start [get_property $source arrival_${side}_rise]
             set branch 0.0
@@ -170,10 +174,12 @@ foreach macro [$block getInsts] {
             set delayed [expr {[get_property $clock_pin arrival_${side}_rise] - $start}]
             if {$delayed < $order_ratio * $branch + $order_margin} {
                 set met 0
+                set missing [expr {max($missing, $order_ratio * $branch + $order_margin - $delayed)}]
             }
         }
         if {$met} break
-        set extra [insert_buffer -load_pins $clock_pin -buffer_cell $order_buffer -buffer_name ${name}_clk1_order -net_name ${name}_clk1]
+        set stage_cell [expr {$missing > $order_long_delay ? $order_long_buffer : $order_buffer}]
+        set extra [insert_buffer -load_pins $clock_pin -buffer_cell $stage_cell -buffer_name ${name}_clk1_order -net_name ${name}_clk1]
         [$block findInst [get_full_name $extra]] setDoNotTouch 1
     }
     puts [format "%s clk1 on %s behind %d buffers, %d capture registers" [$macro getName] [$common getName] $stages [llength $captures]]

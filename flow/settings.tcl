@@ -113,8 +113,12 @@ set hold_margin 0.10
 set hold_modes {func capture shift}
 # SRAM clk1 behind its capture registers' branch, by at least this ratio
 set order_buffer sky130_fd_sc_hd__clkbuf_4
+# a delay cell of about 0.85 ns at the slow corner where the chain is short
+# by more than that
+set order_long_buffer sky130_fd_sc_hd__clkdlybuf4s50_2
+set order_long_delay 0.9
 set order_ratio 1.07
-set order_margin 0.02
+set order_margin 0.15
 
 # routing
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
