@@ -99,7 +99,7 @@ $(eval $(call stage,finish,finish,7_final,$(PNR_DIR)/6_route.odb))
 # changes nothing, and the last adds the fill and fails on any routing or
 # antenna fault.
 eco: $(PNR_DIR)/8_eco.odb
-$(STAMPS)/8_eco.sha: flow/eco.tcl $(PNR_DIR)/6_route.odb $(FLOW_DEPS) Makefile tools/tools.mk FORCE
+$(STAMPS)/8_eco.sha: flow/eco.tcl $(PNR_DIR)/6_route.odb $(FLOW_DEPS) Makefile tools/tools.mk $(wildcard tools/hooks/*.tcl) FORCE
 	$(hash_inputs)
 $(PNR_DIR)/8_eco.odb: $(STAMPS)/8_eco.sha
 	mkdir -p $(PNR_DIR)/logs

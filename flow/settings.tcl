@@ -128,4 +128,20 @@ set antenna_margin 30
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # ECO
-set eco_hold_margin 0.03
+# hold margin at both corners for what the router and extraction still move
+set eco_hold_margin 0.05
+set eco_slew_margin 15
+set eco_cap_margin 15
+set eco_case_ports {scan_en test_mode}
+set eco_clock_buffer sky130_fd_sc_hd__clkbuf_16
+set eco_clock_reach 600.0
+set eco_port_buffer sky130_fd_sc_hd__buf_4
+set eco_macro_buffer sky130_fd_sc_hd__buf_4
+set eco_macro_reach 60.0
+set eco_antenna_rounds 3
+# parasitics of each corner: sign-off's SPEF where ECO_SPEF_DIR names its
+# output folder, else the kit's rules
+set eco_corner_names {slow ss_100C_1v60 fast ff_n40C_1v95}
+set eco_rc_rules [dict create \
+    slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
