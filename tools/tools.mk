@@ -12,4 +12,4 @@ PNR_RUN = FLOW_HOOKS=tools/hooks $(PNR) -exit
 
 # pictures: OpenROAD's own viewer, which laypnr lacks
 OPENROAD ?= openroad
-PICTURE_RUN = $(OPENROAD) -no_splash -gui -exit
+PICTURE_RUN = $(OPENROAD) -no_splash -exit
