@@ -4,7 +4,7 @@
 include tools/tools.mk
 
 SHELL := /bin/bash
-THREADS ?= 4
+THREADS ?= 8
 SEGMENTS ?= 4
 export THREADS
 

@@ -261,6 +261,63 @@ foreach inst [slew_drivers] {
     puts "eco $mode: [llength $far] loads of [$net getName] moved to [$far_net getName]"
 }
 
+# The SRAM clk1 order chains are dont-touch, and their delay cells drive the
+# wire to the next stage weakly. A chain stage over the slew limit gets a
+# clock buffer right at its output to drive the wire, behind a delay cell that
+# makes up for the faster edge, so the macro's clock stays later than its
+# capture registers.
+# Stages are picked by the length of their wire as well as by slew, because
+# the estimate here reads a little under sign-off's extraction.
+set slow_stages [slew_drivers]
+set order_stages {}
+foreach inst [$block getInsts] {
+    if {[string match *_order* [$inst getName]] && ![string match *_drive* [$inst getName]]} {
+        lappend order_stages $inst
+    }
+}
+foreach inst $order_stages {
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    lassign [$output getAvgXY] found x y
+    set reach 0
+    foreach load [$net getITerms] {
+        if {$load eq $output} continue
+        lassign [$load getAvgXY] found load_x load_y
+        set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$reach <= $eco_order_reach * $dbu && $inst ni $slow_stages} continue
+    set loads {}
+    set kept {}
+    foreach load [$net getITerms] {
+        if {$load eq $output} continue
+        set name [string map {\[ \\[ \] \\]} [[$load getInst] getName]/[[$load getMTerm] getName]]
+        lappend loads [get_pins $name]
+        if {[[$load getInst] isDoNotTouch]} {
+            lappend kept [$load getInst]
+            [$load getInst] setDoNotTouch 0
+        }
+    }
+    $inst setDoNotTouch 0
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $eco_order_buffer -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name [$inst getName]_drive -net_name [$inst getName]_drive]]
+    set delay [sta::sta_to_db_inst [insert_buffer -buffer_cell $eco_order_delay \
+        -load_pins [get_pins [$buffer getName]/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name [$inst getName]_drive_delay -net_name [$inst getName]_drive_delay]]
+    $inst setDoNotTouch 1
+    $buffer setDoNotTouch 1
+    $delay setDoNotTouch 1
+    [[$delay findITerm X] getNet] setSigType CLOCK
+    foreach load_inst $kept {
+        $load_inst setDoNotTouch 1
+    }
+    set drive_net [[$buffer findITerm X] getNet]
+    $drive_net setSigType CLOCK
+    puts "eco $mode: order chain stage [$inst getName] drives its wire through [$buffer getName]"
+}
+
 # Outputs tied by logic are constant nets too, and keep a buf_1 into the
 # port load.
 foreach bterm [$block getBTerms] {

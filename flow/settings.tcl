@@ -135,6 +135,9 @@ set eco_cap_margin 15
 set eco_case_ports {scan_en test_mode}
 set eco_clock_buffer sky130_fd_sc_hd__clkbuf_16
 set eco_clock_reach 600.0
+set eco_order_buffer sky130_fd_sc_hd__clkbuf_16
+set eco_order_delay sky130_fd_sc_hd__clkdlybuf4s50_2
+set eco_order_reach 150.0
 set eco_port_buffer sky130_fd_sc_hd__buf_4
 set eco_macro_buffer sky130_fd_sc_hd__buf_4
 set eco_macro_reach 60.0
