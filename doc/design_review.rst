@@ -26,8 +26,9 @@ of cases (SR) came from a later reading of the plan and the requirements.
      - serious
      - The whole set is held in hclk until smp acknowledges it. A write during
        a pending transfer goes in the next set; the bus never stalls.
-     - bench run ``test=regs``: back-to-back writes to every configuration
-       register during traffic, loop output checked against the model
+     - bench run ``test=config_burst``: back-to-back writes to every
+       configuration register during traffic, loop output checked against
+       every order in which the sets could arrive
    * - DR-2
      - The metric buffer's read data cannot wait, but the link had one skid
        entry. One cycle of met_ready low mid-frame loses a word, the frame
@@ -35,7 +36,8 @@ of cases (SR) came from a later reading of the plan and the requirements.
      - serious
      - Port 1 reads are issued against four credits covering the capture
        register, the output register and a two-entry skid buffer.
-     - bench runs ``test=stalls`` and ``test=overflow``
+     - bench run ``test=stalls``: random and long met_ready stalls inside
+       and beyond a frame, every word and met_last checked
    * - DR-3
      - The loop bound was counted from the registering edge, not from the
        pins, and the bench was to measure it without seeing inside the
@@ -43,8 +45,8 @@ of cases (SR) came from a later reading of the plan and the requirements.
      - minor
      - Counted from the upstream launch edge, so the frequency register loads
        by E19. An assertion in ``ppmr_rx`` checks every symbol.
-     - the assertion in every bench run; seen to fail with an extra stage
-       (runs/ record of the trial netlist)
+     - the assertion in every bench run; seen to fail when its count was
+       changed to 13
    * - DR-4
      - Every macro pin was taken to be on met4 with port 1 on the north and
        east edges. The LEF has side pins on met3, addr1[7:8] on the south
@@ -72,8 +74,8 @@ of cases (SR) came from a later reading of the plan and the requirements.
      - serious
      - The frame count and met_last belong to the metric buffer alone. The
        FIFO record is 100 bits with no last flag.
-     - bench runs ``test=dec_reset`` and ``test=overflow``: every frame 256
-       words, met_last on the last
+     - bench runs ``test=dec_reset`` and ``test=stalls`` (drops): every frame
+       256 words, met_last on the last
    * - DR-7
      - After an smp reset alone, a toggle-based crossing delivers nothing, so
        smp runs on defaults while the registers read the programmed values;
@@ -108,7 +110,8 @@ of cases (SR) came from a later reading of the plan and the requirements.
      - minor
      - The count flops sit on the hclk tree after its test multiplexer and are
        clocked only on a register write or while scan_en is 1.
-     - scan shift simulation through every chain; skew script in shift
+     - ``make check-scan`` through every chain; ``make check-clocks`` in
+       shift (hclk chain skew 0.09 ns)
    * - DR-11
      - With u_dec_ctrl at the east end, dec_clk paths ran about 6 mm (3.7 to
        6.2 ns) against 3.5 ns of insertion; the smp tree reached the FIFO under
@@ -117,8 +120,8 @@ of cases (SR) came from a later reading of the plan and the requirements.
      - Both controllers sit at their pins at the north end of the west edge,
        each trunk runs east on met4, the FIFO storage moves to the middle of
        the band, and each domain is budgeted from pin to farthest sink.
-     - insertion and skew script on the clock tree in every mode; runs/
-       record of the trunk
+     - ``make check-clocks`` in every mode; runs/04 and runs/06. Skew is
+       met; insertion is still over 3.5 ns and listed as open
    * - SR-1
      - Read data of an SRAM leaves at the next rising edge of its clock. With
        0.6 ns of skew, clk1 of a macro can arrive 0.5 ns before its capture
@@ -147,8 +150,9 @@ of cases (SR) came from a later reading of the plan and the requirements.
      - serious
      - test_mode 0 forces the test_clk side off asynchronously, so the fast
        clock starts without any test_clk edge.
-     - bench runs with test_clk static; controller simulation from random
-       initial state
+     - bench runs ``test=stalls``, ``test=dec_reset`` and
+       ``test=capture_burst`` with test_clk static; ``make check-clock-ctrl``
+       starts func from random controller state with test_clk held
    * - SR-4
      - Any register write resent FREQ_INIT, and the plan did not say when the
        loop loads it: a METRIC_SCALE write while locked could throw the loop
@@ -158,5 +162,5 @@ of cases (SR) came from a later reading of the plan and the requirements.
      - The set carries a load-frequency flag, raised only by a FREQ_INIT
        write and by the resends after a reset. Other writes leave the loop
        state unchanged.
-     - bench run ``test=regs``: METRIC_SCALE write while locked, FREQ_INIT
-       rewritten with the same value
+     - bench run ``test=acquisition``: METRIC_SCALE write while locked,
+       FREQ_INIT rewritten with the same value

@@ -19,19 +19,21 @@ Hand-off views
      - ``ppmr_rx.gds``
    * - Abstract
      - ``ppmr_rx.lef``
-   * - Timing, one file per corner
-     - ``ppmr_rx_ss_100C_1v60.lib``, ``ppmr_rx_tt_025C_1v80.lib``,
-       ``ppmr_rx_ff_n40C_1v95.lib``
+   * - Timing, slow and fast corners
+     - ``ppmr_rx_ss_100C_1v60.lib``, ``ppmr_rx_ff_n40C_1v95.lib``
    * - Scan-inserted netlist and chains
-     - ``ppmr_rx.v``, ``scan_chains.txt``
-   * - Parasitics, one file per corner
-     - ``ppmr_rx_<corner>.spef``
+     - ``ppmr_rx.v``, ``ppmr_rx_scan_chains.txt``
+   * - Parasitics, slow and fast corners
+     - ``ppmr_rx_ss_100C_1v60.spef``, ``ppmr_rx_ff_n40C_1v95.spef``
    * - Constraints and pin order
-     - ``ppmr_rx_func.sdc``, ``ppmr_rx_shift.sdc``, ``ppmr_rx_capture.sdc``,
+     - ``constraints/``: the three mode SDCs, their common file and
        ``pin_order.txt``
 
 The SRAM timing inside the block rests on the kit's typical-only view with a
-10% derate, so the block's timing views are estimates on those paths.
+10% derate, so the block's timing views are estimates on those paths. The
+timing views are written from the functional SDC and leave out the crossing
+bounds, so they are tighter than the block. The SDCs source the sign-off
+command's ``sdc.tcl`` for the port budgets.
 
 Pins
 ====
