@@ -486,3 +486,67 @@ location after the first global placement. scan_out is the last flop of each
 chain gated by scan_en, so it only toggles in shift. Clock gates are
 ``sky130_fd_sc_hd__sdlclkp`` cells behind ``ppmr_clock_gate`` with scan_en on
 the test enable, placed wherever a register group has an enable.
+
+Floorplan
+=========
+
+The outline is a 2:1 rectangle with the long edge north, sized so that cells
+and macros fill 46% of the core. Synthesis gives 0.155 mm2 of cells and the
+seven macros take 1.992 mm2 (683.1 x 416.5 um each), so the core is
+
+    core area = (0.155 + 1.992) / 0.46 = 4.67 mm2, width = sqrt(2 x 4.67) = 3,055.3 um
+
+and the core is 3,055.3 x 1,528.6 um inside a die of 3,075.6 x 1,550.4 um.
+The plan's first estimate of 0.45 mm2 of cells would have given 3,250 x
+1,625 um.
+
+Macros sit in two rows south of a logic band along the north edge, all R0,
+with 60 um between neighbours, 100 um between the rows and the lower row
+40 um above the core edge so that its port 0 pins on the south side can be
+reached. Each macro's top edge is placed 0.8 um above a multiple of 6.9 um,
+which routes cleanly on the kit's tracks, and a 10 um halo keeps cells off its
+edges. The upper row holds the slot buffer's three macros at the west end,
+with port 1 (dout1, north side) facing the tracker, and metric buffer macro 3
+at the east end; the lower row holds metric buffer macros 0 to 2 at the east
+end. The south-west corner is left to standard cells. The macro pins are read
+from the LEF by the floorplan script: data pins on met4 on the north and
+south sides, the clock, chip select and most address pins on met3 on the west
+and east sides.
+
+The logic band follows the data flow from west to east: input registers and
+derotators under the sample pins, slot energy and decision next, the tracker
+over the slot buffer, the registers under the AHB pins, the FIFO just east of
+the middle, and the metric buffer control and link under the metric pins.
+The decision bank and the FIFO entries are held in the middle of the band by
+loose placement regions (30% to 48% and 50% to 64% of the core width).
+
+The clock, reset and scan pins are at the north end of the west edge, next to
+the two controllers. The north edge carries the sample bus from the west end,
+the AHB port in the middle and the metric link at the east end, each in bit
+order (``constraints/pin_order.txt``).
+
+Power grid
+==========
+
+met1 rails follow the rows. met4 vertical straps, 1.6 um wide at a 54.28 um
+pitch, stop at the macro halos, because the macro blocks met1 to met4 over
+nearly all its area. met5 horizontal straps, 3.2 um wide at a 27.2 um pitch,
+cross the whole core, macros included, and reach the macros' met4 supply
+rings through via4. The met5 straps are the block's VPWR and VGND pins.
+Signals use met1 to met4 only.
+
+The static drop budget is 3% of the supply on each rail. At the functional
+workload (113 mW, of which 93 mW in the SRAMs at the specification's 9 mW
+each) the drop inside the block, fed over every met5 strap, is 0.05%, so
+nearly all of the budget is left to the parent's grid and bumps.
+
+Clock trees
+===========
+
+Each controller sits at its clock pin. The tree builder balances the sinks of
+each domain; each SRAM's clk1 hangs on the deepest ungated net it shares with
+its read-capture registers, behind delay stages that make it at least 7%
+plus 0.15 ns later than their branch, because the macro's read data changes
+right after its next rising clock edge. The specification's insertion delay of
+3.5 ns is not met at the slow corner; ``runs/`` gives the figures and the
+cause.
