@@ -1,6 +1,6 @@
 # Clock insertion, skew and SRAM read-capture order on a routed checkpoint
 
-CLOCK_CHECKPOINT ?= build/pnr/7_final.odb
+CLOCK_CHECKPOINT ?= $(PNR_DIR)/8_eco.odb
 CLOCK_DIR ?= build/clk
 CLOCK_REPORTS ?= $(CLOCK_DIR)/reports
 CLOCK_MODES ?= func shift capture

@@ -1,0 +1,102 @@
+====
+Runs
+====
+
+One line per run that decided something. Setup and hold are the worst over
+the modes at the slow and fast corners; "flow" figures come from the flow's
+own estimates, "sign-off" figures from the sign-off command's extraction.
+Overflow is global routing's, DRC the router's markers and the kit deck's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - 01 trial synthesis
+     - efc17ff
+     - synthesis
+     - -2.50 (estimate before repair)
+     - -146.6
+     - 
+     - 
+     - 
+     - 154,986 um2 cells, 1.99 mm2 macros
+   * - 02 first layout
+     - d54d6ea
+     - GDS
+     - +0.34 placed, +1.56 routed (flow)
+     - 0
+     - -0.51 (flow, shift)
+     - 0
+     - 0 router
+     - core 3,055 x 1,529 um
+   * - 03 first sign-off
+     - d54d6ea
+     - sign-off
+     - +0.875 (sign-off)
+     - 0
+     - +0.108
+     - 0
+     - 0 deck, fill on wrong layers
+     - 4.77 mm2 die
+   * - 04 hold per mode
+     - 156b4a6
+     - routed
+     - +0.81 (flow)
+     - 0
+     - +0.10 (flow, every mode)
+     - 1
+     - 0 router
+     - 
+   * - 04 read-capture order
+     - 50e385d
+     - routed
+     - +1.39 (flow)
+     - 0
+     - -0.16 before ECO
+     - 450
+     - 0 router
+     - 
+   * - 05 first whole sign-off
+     - aabb570
+     - sign-off
+     - +1.18
+     - 0
+     - -0.002 (ff, input)
+     - 1
+     - 0
+     - 48.2% utilization
+   * - 06 designed trunk (dropped)
+     - b5a3504
+     - clock tree, routed
+     - +1.33 (flow)
+     - 0
+     - -0.15 before ECO
+     - 235
+     - 0 router
+     - 
+   * - 07 second whole sign-off
+     - 07f1c11
+     - sign-off
+     - +0.473
+     - 0
+     - +0.102
+     - 235
+     - 0
+     - 219,238 um2 cells
+   * - 08 final sign-off
+     - 459e58e
+     - sign-off
+     - +0.480 (sign-off)
+     - 0
+     - +0.109
+     - 235
+     - 0
+     - 20,398 placed cells
