@@ -186,7 +186,7 @@ include tests/netlist.mk
 include flow/clocks.mk
 
 # equivalence, hand-off views and the shift false path check
-include tools/eqcheck.mk
+include tools/equiv.mk
 include flow/handoff.mk
 
 # Continuous integration, the README's test command: the function checks with

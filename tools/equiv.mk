@@ -19,7 +19,7 @@ $(PNR_DIR)/4_place.v: $(PNR_DIR)/4_place.odb ;
 # judged by sign-off, not here. eqcheck refuses paths through a symbolic link
 # and inputs in its own folder, so it runs in the resolved folder with its
 # inputs in in/.
-equiv: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/eqcheck.mk
+equiv: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/equiv.mk
 	@grep -q 'parameter int SEGMENTS = $(SEGMENTS)$$' rtl/ppmr_rx.sv || \
 	  { echo "equiv: FAIL, the reference takes SEGMENTS from the RTL default, not $(SEGMENTS)"; exit 1; }
 	rm -rf $(EQ_DIR)/in $(EQ_DIR)/out
