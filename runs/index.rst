@@ -100,3 +100,12 @@ Overflow is global routing's, DRC the router's markers and the kit deck's.
      - 235
      - 0
      - 20,398 placed cells
+   * - 09 designed tree (dropped)
+     - 4290fa3
+     - clock tree, global route
+     - 
+     - 
+     - 
+     - 235 (843 with a wider FIFO band)
+     - 
+     - 
