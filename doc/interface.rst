@@ -304,8 +304,9 @@ Resets
        are lost without being counted, as are records pushed in the first
        three smp_clk cycles after dec_rst_n falls. Later records are dropped
        and counted until about 15 smp_clk cycles after dec_rst_n rises. The
-       dec side takes records again about 15 dec_clk cycles after release,
-       and the next record starts a new frame.
+       dec side takes records from the FIFO again from the 17th dec_clk
+       rising edge after dec_rst_n rises, and the next record starts a new
+       frame.
      - met_ready is ignored during the reset; the first record of the next
        frame is offered once that frame is complete.
    * - hresetn alone
@@ -318,7 +319,9 @@ Resets
 While a domain is in reset, no port behind it accepts a transfer. A reset of
 either smp or dec is seen by the other side of the FIFO through a
 synchronizer, which first blocks its push or pop and then clears its pointers,
-so the running side never sees a pointer change mid-cycle.
+so the running side never sees a pointer change mid-cycle. Each side counts
+edges of its own clock, so these counts also hold for a dec_clk that is slower
+than 75 MHz or pauses between edges.
 
 Requests that meet
 ==================

@@ -51,7 +51,7 @@ PLAY, IDLE, PAUSE, JUNK, HOLD = 0, 1, 2, 3, 4
 
 # Timed items of a run, carried out in order by the testbench
 (DROP_RANGE, DROP_EPOCH, LOOP_CHECK, ZERO_CHECK, PAUSED, RESUME, WRITES,
- SMP_RESET, DEC_RESET, STALL, READ_BURST, HCLK_CUT) = range(1, 13)
+ SMP_RESET, DEC_RESET, STALL, READ_BURST, HCLK_CUT, DEC_STEP, DROP_STEP) = range(1, 15)
 WRITE_AND_WAIT, HCLK_RESET_AND_WRITE, CAPTURE = 1, 2, 3
 
 # Outcome sets of an expected record
@@ -65,6 +65,22 @@ P_CHUNKS, P_ITEMS, P_RANDOM_READY, P_STATIC_TEST_CLK, P_END = 0, 1, 2, 3, 4
 
 # Push of a record into the FIFO: after the decision, before the next symbol's energies
 PUSH_FIRST, PUSH_LAST = DECIDE_EDGE + 1, SYMBOL_CYCLES + 5
+# Edge counts below start at the edge that takes line 0. Line end_cycle is
+# taken at E0, the record is set at E25 and the FIFO takes it at E26.
+PUSH_EDGE = 27
+
+# FIFO depth, and the edges after a dec reset at which each side takes up again
+FIFO_DEPTH = 4
+SMP_RESUME_EDGE = 16        # smp_clk edges after dec_rst_n rises, first push kept
+DEC_RESUME_EDGE = 17        # dec_clk edges after dec_rst_n rises, first pop
+SMP_BLOCK_EDGE = 3          # smp_clk edges after dec_rst_n falls, first push counted as dropped
+POINTER_EDGES = 4           # smp_clk edges from a pop to the first push that its space takes
+
+# Decoder clock in steps: one rising edge every STEP_CYCLES lines, at lines n
+# with (n + 1) % STEP_CYCLES == STEP_PHASE
+STEP_CYCLES = 40
+STEP_PHASE = 8
+STEP_EDGES = 30
 WINDOW = 48                 # cycles in which a written set may be captured
 LOOP_LAG = 48               # status snapshot age allowed for a read during traffic
 
@@ -305,15 +321,18 @@ def run_acquisition(stream):
 
 
 def run_stalls(stream):
-    """Random met_ready, then a stall beyond a frame until symbols are dropped.
+    """Random met_ready, then two stalls beyond a frame until symbols are dropped.
 
     Covers DR-2 (stalls inside a frame, every word and met_last checked) and
-    the drop half of DR-6 (frames stay 256 records across drops).
+    the drop half of DR-6 (frames stay 256 records across drops). The second
+    stall starts as record 252 of a frame is offered, so the four read
+    credits end exactly with that frame and the next frame is not read
+    before the writer has filled both frames and waits on it.
     """
     program = Program(stream, tuned())
     program.params[P_RANDOM_READY] = 1
     program.params[P_STATIC_TEST_CLK] = 1
-    program.play_symbols(0, 1120)
+    program.play_symbols(0, 2280)
     program.idle(1200)
     program.item(DROP_EPOCH, 0)
     program.item(LOOP_CHECK)
@@ -328,6 +347,19 @@ def run_stalls(stream):
         result = [ARRIVE] * len(symbols)
         for k in range(772, last_drop + 1):
             result[k] = ARRIVE | DROPPED
+
+        # Frame 3 ends between symbols 1023 and last_drop + 251 and has left
+        # by symbol 1200, while frame 4 fills. The stall holds until the frame
+        # after the one it stopped at, and the one after that, are written.
+        latest_frame_3 = last_drop + 251
+        assert latest_frame_3 + 40 < 1200 < 1023 + 256
+        program.item(STALL, 1, 252, at=t[1200])
+        stall_end = t[latest_frame_3 + 3 * 256 + 20]
+        program.item(STALL, 0, at=stall_end)
+        last_drop = index_after(symbols, stall_end + 1600)
+        for k in range(1023 + 3 * 256, last_drop + 1):
+            result[k] = ARRIVE | DROPPED
+        assert last_drop + 260 < len(symbols)
         return result, [0] * len(symbols)
 
     return program, outcomes
@@ -415,19 +447,75 @@ def dec_reset_outcomes(symbols, at, hold, result, before, after):
             break
 
 
+def stepped_dec_reset(program, symbols, at, hold, result):
+    """A dec reset with dec_clk in steps of STEP_CYCLES lines; returns the rise of DROP_COUNT.
+
+    Pushes from SMP_BLOCK_EDGE after the fall to SMP_RESUME_EDGE after the
+    rise are dropped. Then the FIFO takes FIFO_DEPTH records and holds them
+    until the dec side pops at its DEC_RESUME_EDGE-th step after the rise.
+    Two records arrive per step, so each pop makes room for exactly one. The
+    steps and pushes are placed at least five edges apart, so every count is
+    exact.
+    """
+    release = at + hold
+    steps = [n for n in range(release, release + STEP_CYCLES * (STEP_EDGES + 1))
+             if (n + 1) % STEP_CYCLES == STEP_PHASE]
+    # back to 75 MHz half-way between two pushes
+    restore = steps[STEP_EDGES - 1] + 24
+    program.item(DEC_RESET, hold, at=at)
+    program.item(DEC_STEP, STEP_CYCLES, STEP_PHASE, at=at + 2)
+    program.item(DEC_STEP, 0, at=restore)
+
+    pops = [n for n in steps[DEC_RESUME_EDGE - 1:] if n < restore]
+    resume = release + SMP_RESUME_EDGE
+    bounds = [at + SMP_BLOCK_EDGE, resume, restore + POINTER_EDGES + 1] + [n + POINTER_EDGES for n in pops]
+    kept = 0
+    dropped = 0
+    space = 0
+    next_pop = 0
+    for s in symbols:
+        push = s.end_cycle + PUSH_EDGE
+        if push < at - 20:
+            continue
+        assert all(abs(push - b) >= 5 for b in bounds), "push at %d too close to a boundary" % push
+        if push < at + SMP_BLOCK_EDGE:
+            result[s.index] = LOST
+        elif push < resume:
+            result[s.index] = DROPPED
+            dropped += 1
+        elif push <= restore + POINTER_EDGES:
+            while next_pop < len(pops) and pops[next_pop] + POINTER_EDGES < push:
+                space += 1
+                next_pop += 1
+            if kept < FIFO_DEPTH:
+                kept += 1
+                result[s.index] = ARRIVE
+            elif space > 0:
+                space -= 1
+                result[s.index] = ARRIVE
+            else:
+                result[s.index] = DROPPED
+                dropped += 1
+        else:
+            break
+    assert next_pop == len(pops) and space == 0, "a pop found no record to make room for"
+    return dropped, restore
+
+
 def run_dec_reset(stream):
     """dec_rst_n alone with the FIFO part full, full and empty (mid-frame).
 
     Covers DR-6 (a cut frame, then frames of 256 again) and DR-9 (nothing
     pushed before a reset leaves after it), with met_ready high in the first
-    cycle after each release.
+    cycle after each release. A fourth reset runs dec_clk in steps, so that
+    DROP_COUNT shows the exact edge at which each side of the FIFO takes up
+    again.
     """
     program = Program(stream, tuned())
     program.params[P_STATIC_TEST_CLK] = 1
     hold = 25
-    program.play_symbols(0, 1560)
+    program.play_symbols(0, 1680)
     program.idle(600)
-    program.item(DROP_EPOCH, 0)
     program.item(LOOP_CHECK)
 
     def outcomes(program, symbols):
@@ -458,6 +546,13 @@ def run_dec_reset(stream):
         for k in range(1292, 1296):
             result[k] = LOST
         dec_reset_outcomes(symbols[1296:], reset_a, hold, result, LOST, ARRIVE)
+        # Stepped: the frame after reset_a leaves, the next one is cut off
+        reset_d = t[1580] + 13
+        program.item(DROP_EPOCH, 0, at=reset_d - 60)
+        for k in range(1540, 1581):
+            result[k] = ARRIVE | LOST
+        dropped, restore = stepped_dec_reset(program, symbols[1560:], reset_d, hold, result)
+        program.item(DROP_STEP, dropped, dropped, at=restore + 80)
         return result, [0] * len(symbols)
 
     return program, outcomes
