@@ -106,10 +106,10 @@ The counts are scan-loaded as BURST = 0x2 (smp 2, dec 0).
      - 1
      - 0
      - low
-     - smp_clk_gen gives two pulses on the 6th and 7th smp_clk rising edges,
-       12.5 ns apart and each as wide as smp_clk's high phase. The first
-       launches from the shifted state and the second captures at full rate.
-       dec_clk_gen stays low.
+     - smp_clk_gen gives two pulses on the 6th and 7th smp_clk rising edges
+       after the fall, 12.5 ns apart and each as wide as smp_clk's high
+       phase. The first launches from the shifted state and the second
+       captures at full rate. dec_clk_gen stays low.
    * - 6
      - 1
      - 0
