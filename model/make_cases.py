@@ -38,12 +38,17 @@ REGULAR_SYMBOLS = 1024
 SYMBOL_CYCLES = 20
 FRAMING_LINE = REGULAR_SYMBOLS * SYMBOL_CYCLES
 
-# Integrator section: each pulse turns by a fixed step per sample (radians)
+# Integrator section: each pulse turns by a fixed step (radians)
 # against the derotation that the model predicts for it, so e keeps one sign
 # and the integrator runs into its limit, first upwards, then downwards.
+# Entries are (symbols, step, samples per step). The last two entries turn
+# each pair of samples, a segment at SEGMENTS 4, a quarter turn ahead of the
+# pair before it. The three cross products then add up to more than 2^21 and
+# e saturates, at +2047 and then at -2048. At SEGMENTS 2 no input reaches that
+# limit, because the single cross product stays below 2^21 for any samples.
 LIMIT_GAIN = 0x008          # KP_SHIFT 8, KI_SHIFT 0
 LIMIT_CONFIG = Config(kp_shift=8, ki_shift=0)
-LIMIT_PLAN = [(50, math.pi / 8), (70, -math.pi / 8)]
+LIMIT_PLAN = [(50, math.pi / 8, 1), (70, -math.pi / 8, 1), (10, math.pi / 2, 2), (10, -math.pi / 2, 2)]
 LIMIT_AMPLITUDE = 28.0
 
 # Program chunk kinds, as the testbench reads them
@@ -622,10 +627,10 @@ def run_config_burst(stream):
 
 
 def run_integrator_limit(stream):
-    """The integrator held at its upper and then its lower limit (KI_SHIFT 0)."""
+    """The integrator held at its upper and then its lower limit (KI_SHIFT 0), then e at both of its limits."""
     program = Program(stream, {LOOP_GAIN: LIMIT_GAIN})
     first = limit_line(stream)
-    symbols = sum(count for count, _ in LIMIT_PLAN)
+    symbols = sum(count for count, _, _ in LIMIT_PLAN)
     for block in range(symbols // 10):
         program.play(first + block * 10 * SYMBOL_CYCLES, 10 * SYMBOL_CYCLES)
         program.item(LOOP_CHECK, 1)
@@ -685,11 +690,12 @@ def limit_stream(rng):
     """Symbols that turn against the derotation of a loop fresh from reset.
 
     The model runs along with SEGMENTS 4 and LIMIT_CONFIG, so the residual
-    turn of each pulse is LIMIT_STEP whatever the frequency word has become.
+    turn of each pulse is the step of its plan entry whatever the frequency
+    word has become.
     """
     receiver = Receiver(4, LIMIT_CONFIG)
     lines = []
-    for count, step in LIMIT_PLAN:
+    for count, step, group in LIMIT_PLAN:
         for _ in range(count):
             pulse = int(rng.integers(16))
             for slot in range(SYMBOL_CYCLES):
@@ -700,7 +706,7 @@ def limit_stream(rng):
                     lanes = np.arange(8)
                     rotation = 2 * math.pi * ((phase + lanes * freq) & 0xFFFF) / 65536
                     value = value + LIMIT_AMPLITUDE * np.exp(1j * (rotation + rng.uniform(0, 2 * math.pi)
-                                                                   + lanes * step))
+                                                                   + (lanes // group) * step))
                 i_part = np.clip(np.rint(value.real), -32, 31).astype(np.int64)
                 q_part = np.clip(np.rint(value.imag), -32, 31).astype(np.int64)
                 lines.append((1, 1 if slot == 0 else 0, pack_lanes(i_part, q_part)))
@@ -709,7 +715,7 @@ def limit_stream(rng):
 
 
 def limit_line(stream):
-    return len(stream) - sum(count for count, _ in LIMIT_PLAN) * SYMBOL_CYCLES
+    return len(stream) - sum(count for count, _, _ in LIMIT_PLAN) * SYMBOL_CYCLES
 
 
 def build_stream():
@@ -832,6 +838,18 @@ def self_check(stream):
         assert max(abs(e) for e in error) < 120, "frequency error"
         print("model: SEGMENTS %d locks at symbol %d, frequency error %.1f +- %.1f LSB"
               % (segments, locked.index(1), np.mean(error), np.std(error)))
+
+    # The quarter-turn symbols of the integrator section saturate e at SEGMENTS 4
+    symbols = Receiver(4, LIMIT_CONFIG).run(stream[limit_line(stream):] + [(0, 0, 0)] * 40)
+    first = 0
+    for count, step, group in LIMIT_PLAN:
+        if group == 2:
+            limit = 2047 if step > 0 else -2048
+            assert all(s.e == limit for s in symbols[first:first + count]), "discriminator limit not reached"
+            cross = [sum(zq[j + 1] * zi[j] - zi[j + 1] * zq[j] for j in range(3))
+                     for zi, zq in (s.sums[s.decision] for s in symbols[first:first + count])]
+            print("model: e at %d on %d symbols, cross sums %d to %d" % (limit, count, min(cross), max(cross)))
+        first += count
 
 
 def main():
