@@ -51,6 +51,10 @@ LIMIT_CONFIG = Config(kp_shift=8, ki_shift=0)
 LIMIT_PLAN = [(50, math.pi / 8, 1), (70, -math.pi / 8, 1), (10, math.pi / 2, 2), (10, -math.pi / 2, 2)]
 LIMIT_AMPLITUDE = 28.0
 
+# Frequency word loaded with the loop off in the track_hold run
+HOLD_OFFSET = 800
+HOLD_FREQ = (MATCHED_FREQ + HOLD_OFFSET) & 0xFFFF
+
 # Program chunk kinds, as the testbench reads them
 PLAY, IDLE, PAUSE, JUNK, HOLD = 0, 1, 2, 3, 4
 
@@ -133,16 +137,21 @@ class Program:
     def item(self, kind, a=0, b=0, at=None):
         self.items.append((self.cycle if at is None else at, len(self.items), kind, a, b))
 
-    def pause(self, action, writes, registers=None):
-        """Holds the stream while the testbench writes, then restarts the loop."""
+    def pause(self, action, writes, registers=None, index=1):
+        """Holds the stream while the testbench writes list index.
+
+        The loop restarts when the set carries the load-frequency flag, which
+        a FREQ_INIT write or an hclk reset raises.
+        """
         self.chunks.append((PAUSE, 0, 0))
-        self.item(PAUSED, action, 1)
-        self.lists[1] = list(writes)
+        self.item(PAUSED, action, index)
+        self.lists[index] = list(writes)
         if registers is not None:
             self.registers = dict(registers)
         self.registers.update(writes)
         config = Config.from_registers(self.registers)
-        self.events[self.cycle].append(("config", config, True))
+        load = action == HCLK_RESET_AND_WRITE or any(address == FREQ_INIT for address, _ in writes)
+        self.events[self.cycle].append(("config", config, load))
 
     def burst(self, at, index, writes):
         """Back-to-back writes at cycle at, captured somewhere in the window."""
@@ -641,6 +650,36 @@ def run_integrator_limit(stream):
     return program, arrive_all
 
 
+def run_track_hold(stream):
+    """CTRL.TRACK_EN cleared: the frequency word and the integrator hold, LOCK goes on.
+
+    The loop locks from the carrier and holds its word with TRACK_EN at 0.
+    Set again, it goes on from the held integrator. Then a frequency load
+    with the loop off puts the word HOLD_OFFSET away from the carrier, where
+    it stays and LOCK falls, until TRACK_EN pulls it in again.
+    """
+    program = Program(stream, tuned(FREQ_INIT=MATCHED_FREQ))
+    phases = [(40, [(CTRL, 0)], 1), (40, [(CTRL, 1)], 2), (30, [(CTRL, 0), (FREQ_INIT, HOLD_FREQ)], 3),
+              (30, [(CTRL, 1)], 2), (120, None, None)]
+    next_symbol = 0
+    for count, writes, index in phases:
+        for block in range(count // 10):
+            program.play_symbols(next_symbol, 10)
+            program.item(LOOP_CHECK, 1)
+            next_symbol += 10
+        if writes is None:
+            break
+        program.idle(40)
+        program.item(LOOP_CHECK, at=program.cycle - 1)
+        program.pause(WRITE_AND_WAIT, writes, index=index)
+        program.item(LOOP_CHECK)
+        program.item(RESUME)
+    program.idle(400)
+    program.item(LOOP_CHECK)
+    program.item(DROP_EPOCH, 0)
+    return program, arrive_all
+
+
 def run_capture_burst(stream):
     """At-speed capture bursts in mid-traffic, with the smp and dec counts apart.
 
@@ -673,7 +712,8 @@ def run_capture_burst(stream):
 RUNS = [("workload", run_workload), ("acquisition", run_acquisition), ("stalls", run_stalls),
         ("smp_reset", run_smp_reset), ("dec_reset", run_dec_reset), ("hclk_reset", run_hclk_reset),
         ("registers", run_registers), ("config_burst", run_config_burst),
-        ("integrator_limit", run_integrator_limit), ("capture_burst", run_capture_burst)]
+        ("integrator_limit", run_integrator_limit), ("capture_burst", run_capture_burst),
+        ("track_hold", run_track_hold)]
 
 
 # Stream
