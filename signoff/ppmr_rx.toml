@@ -1,4 +1,7 @@
 include = "signoff/ppmr_rx.limits.toml"
+# Eight times the time-outs let the RTL comparison prove 65 more registers
+# (9,041 of 9,406 points); 40 times proved no more.
+patience = 8
 design = "design.json"
 
 # stage = "4_place" judges the placed layout, as for an early check; 8_eco is
