@@ -23,6 +23,123 @@ foreach inst [$block getInsts] {
     }
 }
 
+# registers and the read-data capture registers of each SRAM
+set registers {}
+foreach cell [all_registers -cells] {
+    dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+proc capture_registers {macro} {
+    set found {}
+    set front [lmap iterm [$macro getITerms] {
+        expr {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+    }]
+    for {set level 0} {$level < 8 && [llength $front]} {incr level} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {$inst eq $macro} continue
+                if {[dict exists $::registers [$inst getName]]} {
+                    dict set found [$inst getName] $inst
+                } else {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict values $found]
+}
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set captured_by {}
+foreach macro $macros {
+    set captures [capture_registers $macro]
+    if {[llength $captures] == 0} {
+        error "no capture register on [$macro getName] dout1"
+    }
+    foreach register $captures {
+        dict set captured_by [$register getName] [$macro getName]
+    }
+}
+
+# clock gate copies
+# Each gate is copied once for every cluster of its registers and placed at
+# the cluster's centre, so that the gate itself is the cluster's leaf driver.
+# Copies share the gate's clock, enable and test enable. The registers that
+# take one SRAM's read data form clusters of their own.
+proc split_sinks {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $::gate_cluster_size && $width + $height <= $::gate_cluster_span * $::dbu} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+set dbu [$block getDbUnitsPerMicron]
+set clones 0
+foreach gate [$block getInsts] {
+    if {![regexp {__sdlclkp_} [[$gate getMaster] getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    set groups {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set key [expr {[dict exists $captured_by [[$iterm getInst] getName]] ? [dict get $captured_by [[$iterm getInst] getName]] : ""}]
+        lassign [$iterm getAvgXY] found x y
+        dict lappend groups $key [list $iterm $x $y]
+    }
+    set clusters {}
+    dict for {key sinks} $groups {
+        lappend clusters {*}[split_sinks $sinks]
+    }
+    set index 0
+    foreach cluster $clusters {
+        set x [expr {round([tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / double([llength $cluster]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 2}]] / double([llength $cluster]))}]
+        if {$index == 0} {
+            $gate setLocation $x $y
+        } else {
+            set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+            # The test enable comes from the scan_en tree, which is dont-touch.
+            foreach pin {CLK GATE SCE} {
+                set net [[$gate findITerm $pin] getNet]
+                set kept [$net isDoNotTouch]
+                $net setDoNotTouch 0
+                [$clone findITerm $pin] connect $net
+                $net setDoNotTouch $kept
+            }
+            set net [odb::dbNet_create $block "[$output getName]_clone$index"]
+            $net setSigType CLOCK
+            [$clone findITerm GCLK] connect $net
+            foreach sink $cluster {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            if {[$gate getGroup] ne "NULL"} {
+                [$gate getGroup] addInst $clone
+            }
+            $clone setLocation $x $y
+            $clone setPlacementStatus PLACED
+            $clone setDoNotTouch 1
+            incr clones
+        }
+        incr index
+    }
+}
+puts "clock gate copies: $clones"
+detailed_placement
+estimate_parasitics -placement
+
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -apply_ndr none {*}$cts_args
 
 # trunk nets, driven by the controllers, the test multiplexer or a clkbuf_16,
@@ -49,10 +166,6 @@ puts "clock trunk nets with $clock_ndr: $trunks"
 # registers, behind a chain of buffers at least 7% slower than their own
 # branch, so that the margin holds with the derates once the shared part is
 # credited.
-set registers {}
-foreach cell [all_registers -cells] {
-    dict set registers [[sta::sta_to_db_inst $cell] getName] 1
-}
 proc clock_nets_up {iterm} {
     set nets {}
     set gated 0
@@ -88,33 +201,6 @@ proc net_driver {net} {
     }
     return ""
 }
-proc capture_registers {macro} {
-    set found {}
-    set front [lmap iterm [$macro getITerms] {
-        expr {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
-    }]
-    for {set level 0} {$level < 8 && [llength $front]} {incr level} {
-        set next {}
-        foreach net $front {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                set inst [$iterm getInst]
-                if {$inst eq $macro} continue
-                if {[dict exists $::registers [$inst getName]]} {
-                    dict set found [$inst getName] $inst
-                } else {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend next [$output getNet]
-                        }
-                    }
-                }
-            }
-        }
-        set front $next
-    }
-    return [dict values $found]
-}
 proc register_clock {inst} {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK CLK_N GATE}} {
@@ -124,8 +210,7 @@ proc register_clock {inst} {
     return ""
 }
 set moved 0
-foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} continue
+foreach macro $macros {
     set captures [capture_registers $macro]
     if {[llength $captures] == 0} {
         error "no capture register on [$macro getName] dout1"

@@ -111,6 +111,10 @@ set setup_margin 0.0
 # Hold is repaired one mode at a time at both corners, as sign-off times it.
 set hold_margin 0.10
 set hold_modes {func capture shift}
+# a clock gate copy for every cluster of this many registers within this
+# half perimeter (um)
+set gate_cluster_size 24
+set gate_cluster_span 150.0
 # SRAM clk1 behind its capture registers' branch, by at least this ratio
 set order_buffer sky130_fd_sc_hd__clkbuf_4
 # a delay cell of about 0.85 ns at the slow corner where the chain is short
