@@ -142,6 +142,25 @@ estimate_parasitics -placement
 
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -apply_ndr none {*}$cts_args
 
+# The fast clock gate of each controller takes its clock from the pin, not
+# through the tree's port buffer, which now serves the controller's own flops
+# alone. That buffer cost every register of the domain 0.2 ns.
+foreach root $clock_roots {
+    set fast [$block findInst [string map {u_out_gate u_fast_gate} $root]]
+    if {$fast eq "NULL" || $fast eq [$block findInst $root]} continue
+    set clock_input [$fast findITerm CLK]
+    set buffer [[[$clock_input getNet] getFirstOutput] getInst]
+    set port_net [[$buffer findITerm A] getNet]
+    if {![regexp {__clkbuf} [[$buffer getMaster] getName]] || [llength [$port_net getBTerms]] != 1} {
+        error "[$fast getName] CLK is not behind a port buffer"
+    }
+    $fast setDoNotTouch 0
+    $clock_input disconnect
+    $clock_input connect $port_net
+    $fast setDoNotTouch 1
+    puts "[$fast getName] clocked from port [[lindex [$port_net getBTerms] 0] getName]"
+}
+
 # trunk nets, driven by the controllers, the test multiplexer or a clkbuf_16,
 # at double width and spacing on met3 and met4
 create_ndr -name $clock_ndr -width {met3:met4 *2} -spacing {met3:met4 *2}
