@@ -255,7 +255,7 @@ foreach macro $macros {
     set source [net_driver $common]
     set clock_pin [get_pins [$macro getName]/clk1]
     set name [string map {. _ / _ \\ {} [ {} ] {}} [$macro getName]]
-    set first [insert_buffer -load_pins $clock_pin -buffer_cell $order_buffer -buffer_name ${name}_clk1_order -net_name ${name}_clk1]
+    set first [insert_buffer -load_pins $clock_pin -buffer_cell $order_wire_buffer -buffer_name ${name}_clk1_order -net_name ${name}_clk1]
     set first_inst [$block findInst [get_full_name $first]]
     set input [$first_inst findITerm A]
     $input disconnect

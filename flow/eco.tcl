@@ -267,7 +267,9 @@ foreach inst [slew_drivers] {
 # makes up for the faster edge, so the macro's clock stays later than its
 # capture registers.
 # Stages are picked by the length of their wire as well as by slew, because
-# the estimate here reads a little under sign-off's extraction.
+# the estimate here reads a little under sign-off's extraction. A stage that
+# is already a strong clock buffer was sized for its wire at the tree stage
+# and is left alone unless it breaks the slew limit.
 set slow_stages [slew_drivers]
 set order_stages {}
 foreach inst [$block getInsts] {
@@ -286,7 +288,8 @@ foreach inst $order_stages {
         lassign [$load getAvgXY] found load_x load_y
         set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
     }
-    if {$reach <= $eco_order_reach * $dbu && $inst ni $slow_stages} continue
+    set strong [expr {[[$inst getMaster] getName] eq $eco_order_buffer}]
+    if {($reach <= $eco_order_reach * $dbu || $strong) && $inst ni $slow_stages} continue
     set loads {}
     set kept {}
     foreach load [$net getITerms] {

@@ -117,6 +117,8 @@ set gate_cluster_size 24
 set gate_cluster_span 150.0
 # SRAM clk1 behind its capture registers' branch, by at least this ratio
 set order_buffer sky130_fd_sc_hd__clkbuf_4
+# the first stage, at the shared net, drives the wire to the macro
+set order_wire_buffer sky130_fd_sc_hd__clkbuf_16
 # a delay cell of about 0.85 ns at the slow corner where the chain is short
 # by more than that
 set order_long_buffer sky130_fd_sc_hd__clkdlybuf4s50_2
