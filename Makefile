@@ -169,13 +169,15 @@ early: $(PNR_DIR)/4_place.odb
 	signoff run signoff/ppmr_rx.toml --early $(PNR_DIR)/4_place.def
 
 # The whole sign-off, then the project's own checks of what it does not
-# measure; every one runs, and the target fails if any of them failed.
+# measure and the hand-off views with their read-backs; every one runs, and
+# the target fails if any of them failed.
 signoff: $(PNR_DIR)/8_eco.gds
 	status=0; \
 	signoff run signoff/ppmr_rx.toml || status=1; \
 	$(MAKE) check-netlist NETLIST=$(PNR_DIR)/8_eco.v || status=1; \
 	$(MAKE) check-clocks CLOCK_CHECKPOINT=$(PNR_DIR)/8_eco.odb || status=1; \
 	$(MAKE) check-shift-paths || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 clean-pnr:

@@ -1,4 +1,5 @@
-# Hand-off views of the final database, one session a VIEW (layout, slow, fast)
+# Hand-off views of the final database, one session a VIEW: lef, netlist,
+# chains, and spef or lib at a CORNER (slow, fast)
 
 source flow/settings.tcl
 set database $::env(HANDOFF_DB)
@@ -7,15 +8,27 @@ set view $::env(VIEW)
 set_thread_count $threads
 file mkdir $out
 
-if {$view eq "layout"} {
-    read_db $database
-    write_abstract_lef -bloat_occupied_layers $out/$design.lef
-    write_verilog $out/$design.v
-    exit
+# views without a corner
+switch $view {
+    lef {
+        read_db $database
+        write_abstract_lef -bloat_occupied_layers $out/$design.lef
+        exit
+    }
+    netlist {
+        # Fill and tap cells carry no logic and have no timing view.
+        read_db $database
+        set physical [concat $fill_cells [list $tap_cell]]
+        write_verilog -remove_cells $physical $out/$design.v
+        exit
+    }
+    chains {
+        source flow/handoff_chains.tcl
+        exit
+    }
 }
 
-# corner views
-switch $view {
+switch $::env(CORNER) {
     slow {
         set libs $slow_libs
         set library sky130_fd_sc_hd__ss_100C_1v60
@@ -29,7 +42,7 @@ switch $view {
         set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
     }
     default {
-        error "no view $view"
+        error "no corner $::env(CORNER)"
     }
 }
 foreach lib $libs {
@@ -38,22 +51,38 @@ foreach lib $libs {
 read_liberty $sram_lib
 set loaded [lsort [lmap lib [get_libs *] {get_name $lib}]]
 if {[llength $loaded] != 2 || [lsearch -exact $loaded $library] < 0} {
-    error "corner $view needs $library and the SRAM view alone, not $loaded"
+    error "corner $corner_name needs $library and the SRAM view alone, not $loaded"
 }
 read_db $database
+set spef $out/${design}_$corner_name.spef
+if {$view eq "lib" && [info exists ::env(HANDOFF_SPEF)]} {
+    set spef $::env(HANDOFF_SPEF)
+}
 
-# The timing model is written from the functional constraints without the
-# input driving cell, which would otherwise be counted into every arc of the
-# model and again by the parent's own drive.
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
-source $platform/setRC.tcl
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-write_spef $out/${design}_$corner_name.spef
-read_spef $out/${design}_$corner_name.spef
-
-write_timing_model -library_name ${design}_$corner_name -cell_name $design $out/${design}_$corner_name.lib
-report_checks -path_delay max -group_path_count 1 -digits 3
-report_checks -path_delay min -group_path_count 1 -digits 3
+switch $view {
+    spef {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rules
+        write_spef $spef
+    }
+    lib {
+        # The timing model comes from the hand-off functional constraints of
+        # this corner without the input driving cell, which would otherwise be
+        # counted into every arc and again by the parent's own drive.
+        set sdc $::env(HANDOFF_WORK)/${design}_func_${corner_name}_model.sdc
+        set handle [open $::env(HANDOFF_SDC)]
+        set text [read $handle]
+        close $handle
+        set handle [open $sdc w]
+        puts -nonewline $handle [regsub -all -line {^set_driving_cell .*$} $text ""]
+        close $handle
+        read_sdc $sdc
+        read_spef $spef
+        write_timing_model -library_name ${design}_$corner_name -cell_name $design $out/${design}_$corner_name.lib
+        report_checks -path_delay max -group_path_count 1 -digits 3
+        report_checks -path_delay min -group_path_count 1 -digits 3
+    }
+    default {
+        error "no view $view"
+    }
+}

@@ -1,0 +1,135 @@
+# Scan chain definitions traced through the final database, sourced by
+# flow/handoff.tcl. Each chain runs from its scan_in port over SCD and Q pins,
+# through any buffers that repair added, to its scan_out gate. The order must
+# equal the one that the placement stage stitched.
+
+read_db $database
+set block [ord::get_db_block]
+set stitched_file $scan_definitions
+if {[info exists ::env(HANDOFF_CHAINS)]} {
+    set stitched_file $::env(HANDOFF_CHAINS)
+}
+
+# Cells that repair puts on a net: buffers, delay cells and inverters, the
+# last counted so that every scan load is reached without inversion.
+proc repeater_step {master} {
+    if {[regexp {__(clk)?(buf|dlygate|dlymetal|clkdlybuf)\w*_\d+$} $master]} {
+        return 0
+    }
+    if {[regexp {__(clk)?inv\w*_\d+$} $master]} {
+        return 1
+    }
+    return ""
+}
+
+# the SCD pins, scan_out gates and ports reached from a net through repeaters,
+# each with its count of inversions
+proc scan_loads {net} {
+    set found {}
+    set front [list $net 0]
+    set seen {}
+    while {[llength $front]} {
+        set next {}
+        foreach {net parity} $front {
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach bterm [$net getBTerms] {
+                lappend found [list port [$bterm getName] $parity]
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                set step [repeater_step $master]
+                if {$pin eq "SCD" && [string match sky130_fd_sc_hd__sdf* $master]} {
+                    lappend found [list flop $inst $parity]
+                } elseif {[string match scan_out_gate_* [$inst getName]]} {
+                    lappend found [list gate $inst $parity]
+                } elseif {$step ne ""} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet] [expr {($parity + $step) % 2}]
+                        }
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+# the stitched order
+set handle [open $stitched_file]
+set stitched {}
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^chain (\d+) (\w+) (\S+) (\S+) (\d+)$} $line -> index domain scan_in scan_out length]} {
+        dict set stitched $index [list $domain $scan_in $scan_out $length {}]
+    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+        set entry [dict get $stitched $index]
+        lset entry 4 [concat [lindex $entry 4] [list $name]]
+        dict set stitched $index $entry
+    }
+}
+close $handle
+if {![dict size $stitched]} {
+    error "no chain in $stitched_file"
+}
+
+# Shift runs every chain on test_clk. In capture the smp and dec flops take
+# their domain's burst and the hclk flops take test_clk.
+set capture_clock {smp smp_clk dec dec_clk hclk test_clk}
+set lines {}
+set total 0
+dict for {index entry} $stitched {
+    lassign $entry domain scan_in scan_out length names
+    if {[llength $names] != $length} {
+        error "chain $index: $length flops stated, [llength $names] listed in $stitched_file"
+    }
+    set chain {}
+    set net [[$block findBTerm $scan_in] getNet]
+    while {1} {
+        set loads [lsearch -all -inline -index 0 -not [scan_loads $net] port]
+        if {[llength $loads] != 1 || [lindex $loads 0 2] != 0} {
+            error "chain $index: after [llength $chain] flops the scan path reaches $loads"
+        }
+        lassign [lindex $loads 0] kind inst
+        if {$kind eq "gate"} {
+            set ports [lsearch -all -inline -index 0 [scan_loads [[$inst findITerm X] getNet]] port]
+            if {$ports ne [list [list port $scan_out 0]]} {
+                error "chain $index ends on [$inst getName], which reaches $ports and not $scan_out"
+            }
+            break
+        }
+        lappend chain $inst
+        set net [[$inst findITerm Q] getNet]
+    }
+    set traced [lmap inst $chain {$inst getName}]
+    if {$traced ne $names} {
+        error "chain $index in the database differs from $stitched_file"
+    }
+    if {$length > $scan_max_length} {
+        error "chain $index has $length flops, over $scan_max_length"
+    }
+    lappend lines "chain $index $domain $scan_in $scan_out $length test_clk [dict get $capture_clock $domain]"
+    foreach inst $chain {
+        set edge [expr {[regexp {n_\d+$} [[$inst getMaster] getName]] ? "fall" : "rise"}]
+        # names as in the netlist, without the escapes of the database
+        lappend lines "  [string map {\\ {}} [$inst getName]] $edge"
+    }
+    incr total $length
+}
+
+set handle [open $out/${design}_scan_chains.txt w]
+puts $handle "# Scan chains of ppmr_rx, generated by flow/handoff_chains.tcl from the final"
+puts $handle "# layout ([file rootname [file tail $database]]). Do not edit."
+puts $handle "#"
+puts $handle "# Shift with test_mode 1 and scan_en 1. Each chain is a line"
+puts $handle "#   chain INDEX DOMAIN SCAN_IN SCAN_OUT LENGTH SHIFT_CLOCK CAPTURE_CLOCK"
+puts $handle "# followed by its flops from scan_in to scan_out, each with the clock edge"
+puts $handle "# that it shifts on. Falling-edge flops lead their chain. scan_out is"
+puts $handle "# gated by scan_en, so it is low outside shift."
+puts $handle [join $lines "\n"]
+close $handle
+puts "handoff chains: [dict size $stitched] chains, $total flops"
