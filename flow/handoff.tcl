@@ -78,7 +78,15 @@ switch $view {
         close $handle
         read_sdc $sdc
         read_spef $spef
-        write_timing_model -library_name ${design}_$corner_name -cell_name $design $out/${design}_$corner_name.lib
+        set lib $out/${design}_$corner_name.lib
+        write_timing_model -library_name ${design}_$corner_name -cell_name $design $lib
+        set handle [open $lib]
+        set text [read $handle]
+        close $handle
+        set handle [open $lib w]
+        puts $handle "/* Arcs through the SRAMs rest on their typical-only view with a 10% derate: estimates. */"
+        puts -nonewline $handle $text
+        close $handle
         report_checks -path_delay max -group_path_count 1 -digits 3
         report_checks -path_delay min -group_path_count 1 -digits 3
     }

@@ -305,7 +305,8 @@ puts $handle "# Port delays count from the ideal clock edge at the block's ports
 puts $handle "# includes the mean clock arrival at the block's registers at this corner:"
 puts $handle "# the late mean in input -max delays, the early mean in input -min delays"
 puts $handle "# and the mean between them in output delays. The file holds for this"
-puts $handle "# corner only."
+puts $handle "# corner only. Paths through the SRAMs rest on their typical-only view"
+puts $handle "# with a 10% derate, so their slacks are estimates."
 dict for {clock arrival} $arrivals {
     lassign $arrival early late
     puts $handle [format "#   %-12s early %.3f ns  mean %.3f ns  late %.3f ns" $clock $early [expr {($early + $late) / 2}] $late]
