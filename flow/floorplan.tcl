@@ -98,11 +98,44 @@ proc place_row {names x y} {
 place_row $upper_row $upper_x [expr {$upper_top - $macro_height}]
 place_row $lower_row $lower_x [expr {$lower_top - $macro_height}]
 
-# Channels between neighbouring macros carry routes, not logic.
+# Channels between neighbouring macros carry routes, not logic. The soft
+# blockage keeps global placement out, but legalization and repair still
+# push cells from a crowded channel mouth into it, so the rows are cut from
+# each channel as well, over the macros' height and their halos.
+proc cut_rows_in {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set cut_x0 [expr {round($x0 * $::dbu)}]
+    set cut_x1 [expr {round($x1 * $::dbu)}]
+    set cut_y0 [expr {round($y0 * $::dbu)}]
+    set cut_y1 [expr {round($y1 * $::dbu)}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $cut_y0 || [$box yMin] >= $cut_y1 || [$box xMax] <= $cut_x0 || [$box xMin] >= $cut_x1} continue
+        set site [$row getSite]
+        set step [$row getSpacing]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set row_x0 [$box xMin]
+        set row_x1 [$box xMax]
+        set row_y [$box yMin]
+        odb::dbRow_destroy $row
+        set west_sites [expr {max(0, ($cut_x0 - $row_x0) / $step)}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_w $site $row_x0 $row_y $orient HORIZONTAL $west_sites $step
+        }
+        set east_x [expr {$row_x0 + (($cut_x1 - $row_x0 + $step - 1) / $step) * $step}]
+        set east_sites [expr {($row_x1 - $east_x) / $step}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_e $site $east_x $row_y $orient HORIZONTAL $east_sites $step
+        }
+    }
+}
 proc block_channels {count x y} {
     for {set i 1} {$i < $count} {incr i} {
         set left [expr {$x + $i * ($::macro_width + $::macro_gap) - $::macro_gap}]
-        create_blockage -soft -region [list $left $y [expr {$left + $::macro_gap}] [expr {$y + $::macro_height}]]
+        set right [expr {$left + $::macro_gap}]
+        create_blockage -soft -region [list $left $y $right [expr {$y + $::macro_height}]]
+        cut_rows_in $left [expr {$y - $::macro_halo}] $right [expr {$y + $::macro_height + $::macro_halo}]
     }
 }
 block_channels [llength $upper_row] $upper_x [expr {$upper_top - $macro_height}]
