@@ -203,14 +203,70 @@ foreach pattern $control_cells {
     }
 }
 
-# The decision unit and the FIFO storage are held in the middle of the band.
-# Left free, the placer pulls them south toward the write pins of the lower
-# metric buffer row, and the smp tree then has to reach the core's south edge.
+# After flat synthesis the gates between a unit's registers carry no unit
+# name, and a region fences out every cell that is not a member of its group.
+# Each group therefore also takes the gates whose loads all lie in it, or they
+# crowd the region's edge.
+set registers [dict create]
+foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+}
+proc add_own_logic {group} {
+    set taken [dict create]
+    foreach inst [$group getInsts] {
+        dict set taken [$inst getName] 1
+    }
+    set added 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$group getInsts] {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+                foreach source [$net getITerms] {
+                    if {![$source isOutputSignal]} continue
+                    set driver [$source getInst]
+                    set name [$driver getName]
+                    if {[dict exists $taken $name] || [dict exists $::registers $name] ||
+                        [[$driver getMaster] isBlock] || [$driver getGroup] ne "NULL"} continue
+                    set own 1
+                    foreach output [$driver getITerms] {
+                        if {![$output isOutputSignal] || [set load_net [$output getNet]] eq "NULL"} continue
+                        if {[llength [$load_net getBTerms]] > 0} {
+                            set own 0
+                        }
+                        foreach load [$load_net getITerms] {
+                            if {[$load isInputSignal] && ![dict exists $taken [[$load getInst] getName]]} {
+                                set own 0
+                            }
+                        }
+                    }
+                    if {$own} {
+                        $group addInst $driver
+                        dict set taken $name 1
+                        incr added
+                        set changed 1
+                    }
+                }
+            }
+        }
+    }
+    return $added
+}
+
+# The decision unit and the FIFO are held in the middle of the band, and the
+# AHB registers west of them. Left free, the placer pulls the first two south
+# toward the write pins of the lower metric buffer row, and the smp tree then
+# has to reach the core's south edge. The regions cover only the north part
+# of the band, so that the logic joining the units to the slot energy and to
+# the macro channels has room south of them, not a narrow gap between two
+# fences over a channel mouth.
 set band_y0 [expr {$upper_top + $macro_halo}]
+set region_y0 [expr {$band_y0 + $band_region_floor * ($core_y1 - $band_y0)}]
 foreach {name pattern span} $band_units {
     lassign $span west east
     set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region [expr {round(($core_x0 + $west * $core_width) * $dbu)}] [expr {round($band_y0 * $dbu)}] \
+    odb::dbBox_create $region [expr {round(($core_x0 + $west * $core_width) * $dbu)}] [expr {round($region_y0 * $dbu)}] \
         [expr {round(($core_x0 + $east * $core_width) * $dbu)}] [expr {round($core_y1 * $dbu)}]
     $region setRegionType INCLUSIVE
     set members [odb::dbGroup_create $region $name]
@@ -222,7 +278,8 @@ foreach {name pattern span} $band_units {
     if {$count == 0} {
         error "band region $name: no cell matches $pattern"
     }
-    puts "band region $name: $count cells"
+    set logic [add_own_logic $members]
+    puts "band region $name: $count cells and $logic gates of their own logic"
 }
 
 # taps, with rows cut around the macro halos

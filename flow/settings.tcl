@@ -56,10 +56,15 @@ set control_width 80.0
 set control_depth 120.0
 set west_first 40.0
 # units held in the band, by share of the core width from the west edge
+# The AHB registers are kept near the hclk root at the west edge. Under their
+# pins in the middle, the hclk tree reached 3.14 ns against its 3.0 ns target.
 set band_units {
+    register_band u_regs.* {0.26 0.30}
     decision_band u_decision.* {0.30 0.48}
-    fifo_band u_fifo.g_entry* {0.50 0.64}
+    fifo_band u_fifo.* {0.50 0.64}
 }
+# share of the band's height, from its south edge, left below the regions
+set band_region_floor 0.5
 
 # power grid
 set power_net VPWR
