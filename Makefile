@@ -170,10 +170,11 @@ early: $(PNR_DIR)/4_place.odb
 
 # The whole sign-off, then the project's own checks of what it does not
 # measure and the hand-off views with their read-backs; every one runs, and
-# the target fails if any of them failed.
+# the target fails if any of them failed. SIGNOFF_ARGS=--record writes the
+# run's figures to runs/signoff.csv.
 signoff: $(PNR_DIR)/8_eco.gds
 	status=0; \
-	signoff run signoff/ppmr_rx.toml || status=1; \
+	signoff run signoff/ppmr_rx.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-netlist NETLIST=$(PNR_DIR)/8_eco.v || status=1; \
 	$(MAKE) check-clocks CLOCK_CHECKPOINT=$(PNR_DIR)/8_eco.odb || status=1; \
 	$(MAKE) check-shift-paths || status=1; \
