@@ -7,7 +7,9 @@ it: pin and area counts against the floorplan, timing budgets across
 boundaries and corners, clock and power plans, and the design's own hazards.
 Each row gives the case that failed on the first plan, its severity, the fix
 that is now in :doc:`plan`, and the test or run that covers it. A second set
-of cases (SR) came from a later reading of the plan and the requirements.
+of cases (SR) came from a later reading of the plan and the requirements,
+and a third (CR) from a review of the clock tree and floorplan changes of
+runs/11 and runs/12, which found no serious or moderate fault.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +166,34 @@ of cases (SR) came from a later reading of the plan and the requirements.
        state unchanged.
      - bench run ``test=acquisition``: METRIC_SCALE write while locked,
        FREQ_INIT rewritten with the same value
+   * - CR-1
+     - The plan called the band regions loose, but they are fenced: the AHB
+       pins' port buffers and later hold and ECO buffers are not members and
+       are pushed out of the regions under those pins.
+     - minor
+     - The plan calls them fenced and says that later buffers are pushed out.
+     - ``make check-plan``; sign-off slack on the AHB ports
+   * - CR-2
+     - The plan said that each clock gate copy needs no buffer of its own,
+       while the tree builder still buffers some copies and pads the ungated
+       branches to the gated ones.
+     - minor
+     - The plan says so, and names the padding as part of the insertion miss.
+     - runs/11
+   * - CR-3
+     - The plan said the pin-clocked controller gate saves 0.2 ns at every
+       register, while the tree root gains only 0.12 ns, because the root
+       buffer's own delay grew.
+     - minor
+     - The plan gives both figures with their run.
+     - runs/11, controller path table
+   * - CR-4
+     - The merged tree and floorplan had been judged only by the func clock
+       check and sign-off slack and electrical; the read-order margin at the
+       fast corner and in capture, hold, equivalence and the controller
+       simulation were not recorded on it, and signoff/pending held older
+       figures.
+     - minor
+     - A whole ``make signoff`` on the merged design, with signoff/pending
+       updated from it.
+     - runs/13

@@ -515,10 +515,20 @@ and east sides.
 
 The logic band follows the data flow from west to east: input registers and
 derotators under the sample pins, slot energy and decision next, the tracker
-over the slot buffer, the registers under the AHB pins, the FIFO just east of
-the middle, and the metric buffer control and link under the metric pins.
-The decision bank and the FIFO entries are held in the middle of the band by
-loose placement regions (30% to 48% and 50% to 64% of the core width).
+over the slot buffer, the AHB registers west of the decision unit near the
+hclk root, the FIFO just east of the middle, and the metric buffer control
+and link under the metric pins. Fenced placement regions hold the AHB
+registers (26% to 30% of the core width), the decision unit (30% to 48%) and
+the whole FIFO (50% to 64%). Only their members may be placed inside, so
+port, hold and ECO buffers added later are pushed out of them. Each region covers only the north half of the
+band and also takes the gates whose loads all lie in it. With full-height
+regions the units' own gates were pushed into the gap between two regions,
+right over the mouth of the channel between the second and third slot
+buffer macros, and global routing overflowed there (runs/12).
+
+The channels between neighbouring macros carry routes only. A soft blockage
+keeps global placement out of them, and their rows are cut over the macro
+height and halos, so that legalization and repair cannot push cells in.
 
 The clock, reset and scan pins are at the north end of the west edge, next to
 the two controllers. The north edge carries the sample bus from the west end,
@@ -543,10 +553,21 @@ nearly all of the budget is left to the parent's grid and bumps.
 Clock trees
 ===========
 
-Each controller sits at its clock pin. The tree builder balances the sinks of
-each domain; each SRAM's clk1 hangs on the deepest ungated net it shares with
-its read-capture registers, behind delay stages that make it at least 7%
-plus 0.15 ns later than their branch, because the macro's read data changes
-right after its next rising clock edge. The specification's insertion delay of
-3.5 ns is not met at the slow corner; ``runs/`` gives the figures and the
-cause.
+Each controller sits at its clock pin, and its fast clock gate takes the
+clock straight from the pin. The tree builder's buffer on the pin clocks only
+the controller's own flops. At the slow corner that brings the controller
+output 0.2 ns earlier and the tree root about 0.12 ns earlier (runs/11).
+Before the tree is built, every clock gate is copied once for each cluster
+of at most 24 of its registers within 150 um, and each copy sits at its
+cluster's centre, so that most copies drive their cluster directly. The tree
+builder then balances the sinks of each domain. It still buffers some
+copies, and it pads the ungated branches to the depth of the gated ones,
+which costs the domains part of their insertion budget.
+
+Each SRAM's clk1 hangs on the deepest ungated net it shares with its
+read-capture registers, behind a chain that makes it at least 7% plus
+0.15 ns later than their branch, because the macro's read data changes right
+after its next rising clock edge. The chain's first stage is a clkbuf_16
+that drives the wire to the macro, so the ECO leaves the chain alone. The
+specification's insertion delay of 3.5 ns is not met at the slow corner;
+``runs/`` gives the figures and the cause.

@@ -97,9 +97,9 @@ The root buffer stays. It drives the first trunk stage 450 to 800 um away,
 which the or2_4 cannot do at this slew.
 
 Metric buffer placement. Holding the metric buffer's capture registers and
-the link registers together near the metric pins was not run. It needs a
-band region of its own in the floorplan script, which this run left as it
-was.
+the link registers together near the metric pins needs a band region of its
+own, so it was run after the floorplan change of record 12 had been merged
+with the kept tree (commit fb96d53). See the last section.
 
 What was kept
 =============
@@ -160,7 +160,7 @@ alone unless a stage breaks the slew limit.
 
    * - Figure
      - Before (commit 9176e4e)
-     - After (commit 19a3850)
+     - After (commit 116a137)
    * - smp insertion max, slow (registers)
      - 5.632 (3.745 to 4.104)
      - 4.520 (3.715 to 3.971)
@@ -233,3 +233,49 @@ smp by its distance from the controller. The target stays open.
 Not run: the metric buffer placement (above), the kit's DRC and LVS, power,
 IR drop and the function checks of sign-off on this layout, and the
 controller simulation.
+
+Metric buffer region, dropped
+=============================
+
+On the merged layout of commit fb96d53 (kept tree and the floorplan of
+record 12), a fourth band region held u_metric_buffer.word_* and u_link.* in
+the north half of the band from 78% to 98% of the core width, under the
+metric pins. The whole flow was run at 8 threads and judged by
+``make check-clocks`` (func) and sign-off's slack and electrical checks.
+
+.. list-table:: Metric buffer region, slow corner, func (ns)
+   :header-rows: 1
+
+   * - Figure
+     - fb96d53
+     - With the region
+     - With the region, 70 um channels
+   * - smp insertion max (registers)
+     - 4.271 (3.567 to 3.998)
+     - 3.960 (3.216 to 3.694)
+     - 4.458 (3.636 to 4.015)
+   * - dec insertion max (registers)
+     - 5.775 (4.764 to 5.062)
+     - 5.276 (4.215 to 4.602)
+     - 6.745 (5.698 to 6.030)
+   * - skew smp, dec
+     - 0.430, 0.298
+     - 0.479, 0.386
+     - 0.379, 0.332
+   * - global route overflow
+     - 0
+     - 6 tracks, met2
+     - 2 tracks, met2
+
+The region lowered both domains' insertion, and sign-off's slack (78 of 78)
+and electrical checks passed on it. But the capture registers of metric
+buffer macros 0 and 1 now sit in the band, so their read buses climb the
+channel between the second and third slot buffer macros, and global routing
+ended 6 tracks over the derated met2 capacity on 6 gcells at that channel's
+south mouth (x 1,511 to 1,566 um, y 566 to 607 um). Widening every channel
+from 60 to 70 um to make room moved the macros, and the dec registers then
+came about 1.5 ns later; that tree was not traced further. A routing adjustment over the channels
+only lowers their capacity further (469 tracks over in a trial route). Detailed
+routing starts only from a global route without overflow, so the region was dropped,
+and the pending rows carry the figures of commit fb96d53.
+

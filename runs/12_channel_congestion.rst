@@ -54,11 +54,11 @@ the cells in and over the channel raised it to 215. The report's worst gcells
 Fix
 ===
 
-Commit d9ce835 cuts the rows out of each channel over the macros' height and
+Commit 5dddc42 cuts the rows out of each channel over the macros' height and
 their halos, so that nothing can be legalized into a channel. That took the
 overflow to 124 tracks, now inside the gap between the regions.
 
-Commit 78dbe35 reshapes the band regions:
+Commit 24dfe72 reshapes the band regions:
 
 - The regions cover only the north half of the band. The logic that joins
   the units to the slot energy and to the channels then has the south half,
@@ -114,7 +114,7 @@ south end of the channel east of the third slot buffer macro).
 Before, the router had also used positions between the upper layers' tracks,
 so its met3 and met4 capacity was counted higher than after.
 
-.. list-table:: Commit 9176e4e against 78dbe35, flow at 4 threads
+.. list-table:: Commit 9176e4e against 24dfe72, flow at 4 threads
    :header-rows: 1
 
    * - Figure

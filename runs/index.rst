@@ -109,3 +109,30 @@ Overflow is global routing's, DRC the router's markers and the kit deck's.
      - 235 (843 with a wider FIFO band)
      - 
      - 
+   * - 10 mutant survivors
+     - 8fd4679
+     - function checks on the layout of 8ba8da8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 30 of 30 and 20 of 20 mutants caught
+   * - 11 gate copies and read order
+     - 116a137
+     - sign-off slack, clocks, electrical
+     - +0.615 (sign-off)
+     - 0
+     - +0.075
+     - 172
+     - 0 router
+     - insertion 4.52 and 5.59 ns (reversed order and metric region dropped)
+   * - 12 channel congestion
+     - 24dfe72
+     - sign-off slack, placement, routing, drc
+     - +1.106 (sign-off)
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - insertion 6.09 and 6.76 ns on the old tree
