@@ -44,7 +44,7 @@ foreach side {max min} {
     set worst {}
     foreach path [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
         set clock [get_property $path endpoint_clock]
-        set name [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+        set name [expr {$clock in {"" NULL} ? "unclocked" : [get_name $clock]}]
         set slack [get_property $path slack]
         if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
             dict set worst $name $slack

@@ -117,7 +117,7 @@ set worst {}
 foreach side {max min} {
     foreach path [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
         set clock [get_property $path endpoint_clock]
-        set name [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+        set name [expr {$clock in {"" NULL} ? "unclocked" : [get_name $clock]}]
         set key "[expr {$side eq "max" ? "setup" : "hold"}] $name"
         set slack [get_property $path slack]
         if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
