@@ -11,7 +11,9 @@ HANDOFF_WORK ?= $(HANDOFF_DIR)_work
 # corner, and no budget of one corner is mixed with the arrival of another.
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := slow:ss_100C_1v60 fast:ff_n40C_1v95
-# worst slack of the read-back against the flow's SDC, by endpoint clock (ns)
+# worst slack of the read-back against the flow's SDC, by endpoint clock: never
+# more than this above it, nor more than the clock's early-to-late spread
+# plus this below it (ns)
 HANDOFF_TOLERANCE ?= 0.05
 # loaded nets that may lack parasitics
 HANDOFF_UNANNOTATED ?= 0

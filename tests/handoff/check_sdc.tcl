@@ -136,16 +136,34 @@ close $handle
 if {![dict size $expected]} {
     fail "no slack in $reference_file"
 }
+# A port delay written as a number carries no credit for the clock path that
+# the launching or capturing register shares with the reference register, so
+# the hand-off may be more pessimistic than the project's timing by up to the
+# clock's early-to-late spread that the file's header gives. It may never be
+# more optimistic than the tolerance.
+set spreads {}
+set handle [open $sdc]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^#\s+(\S+)\s+early (\S+) ns\s+mean \S+ ns\s+late (\S+) ns} $line -> clock early late]} {
+        dict set spreads $clock [expr {$late - $early}]
+    }
+}
+close $handle
+if {![dict size $spreads]} {
+    fail "no clock arrivals in the header of $sdc"
+}
 set largest 0.0
 dict for {key slack} $expected {
     if {![dict exists $worst $key]} {
         fail "$key: no path here, [format %.3f $slack] ns in the project's timing"
         continue
     }
-    set difference [expr {abs([dict get $worst $key] - $slack)}]
-    set largest [expr {max($largest, $difference)}]
-    puts [format "%-24s here %8.3f  project %8.3f  ns" $key [dict get $worst $key] $slack]
-    if {$difference > $tolerance} {
+    set clock [lindex $key 1]
+    set spread [expr {[dict exists $spreads $clock] ? [dict get $spreads $clock] : 0.0}]
+    set difference [expr {[dict get $worst $key] - $slack}]
+    set largest [expr {max($largest, abs($difference))}]
+    puts [format "%-24s here %8.3f  project %8.3f  spread %6.3f  ns" $key [dict get $worst $key] $slack $spread]
+    if {$difference > $tolerance || $difference < -($spread + $tolerance)} {
         fail [format "%s: %.3f ns here, %.3f ns in the project's timing" $key [dict get $worst $key] $slack]
     }
 }
@@ -188,5 +206,5 @@ if {[llength $failures]} {
     puts "check_sdc $name: FAIL, [llength $failures] faults"
     exit 1
 }
-puts [format "check_sdc %s: PASS, %d exceptions with paths, %d slacks within %.3f ns (largest difference %.4f ns)" \
+puts [format "check_sdc %s: PASS, %d exceptions with paths, %d slacks no more than %.3f ns above the project's, and below it by no more than the clock spread (largest difference %.4f ns)" \
     $name [llength $exceptions] [dict size $expected] $tolerance $largest]
