@@ -18,7 +18,7 @@ HANDOFF_TOLERANCE ?= 0.05
 # loaded nets that may lack parasitics
 HANDOFF_UNANNOTATED ?= 0
 HANDOFF_SRAM_LIB := $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
-HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_chains.tcl flow/handoff_sdc.tcl flow/settings.tcl \
+HANDOFF_SCRIPTS := flow/handoff_gds.py flow/handoff.tcl flow/handoff_chains.tcl flow/handoff_sdc.tcl flow/settings.tcl \
 	$(wildcard tests/handoff/*.py tests/handoff/*.tcl) tests/handoff/unconstrained.txt
 
 # Every view is written in a session of its own, and each corner too: with
@@ -64,7 +64,7 @@ handoff-views: $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_CHAINS) $(S
 	  $(HANDOFF_SCRIPTS) $(SRAM_LIB) $(SRAM_LEF)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_WORK)
-	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/ppmr_rx.gds
+	python3 flow/handoff_gds.py $(HANDOFF_GDS) $(HANDOFF_DIR)/ppmr_rx.gds
 	cp constraints/pin_order.txt $(HANDOFF_DIR)/constraints/
 	$(call handoff_view,lef)
 	$(call handoff_view,netlist)
@@ -125,6 +125,8 @@ handoff-faults:
 	  "VPWR on" "north edge out of order"); \
 	$(call expect_fault,gds,python3 tests/handoff/check_gds.py $(FAULTS)/ppmr_rx.gds --die $(die_box),\
 	  "bounding box" "layers without shapes"); \
+	$(call expect_fault,gds_pins,python3 tests/handoff/check_gds.py $(HANDOFF_GDS) --die $(die_box),\
+	  "pin shapes without metal"); \
 	test $$status -eq 0 && echo "handoff-faults: every read-back failed on its broken views" || echo "handoff-faults: FAIL"; \
 	exit $$status
 

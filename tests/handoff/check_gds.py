@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Read-back of the block's GDS in KLayout: one top cell of the design's name, its bounding box the die, and the
-kit's device, routing and pin layers present."""
+"""Read-back of the block's GDS in KLayout: one top cell of the design's name, its bounding box the die, the
+kit's device, routing and pin layers present, and every pin shape drawn on its metal layer."""
 
 import argparse
 import sys
@@ -40,6 +40,16 @@ if top is not None:
             missing.append(f"{name} {number}/{datatype}")
     if missing:
         faults.append(f"layers without shapes: {', '.join(missing)}")
+    bare = 0
+    for number in (68, 69, 70, 71, 72):
+        pin = layout.find_layer(number, 16)
+        if pin is None:
+            continue
+        drawing = layout.find_layer(number, 20)
+        metal = db.Region(top.begin_shapes_rec(drawing)) if drawing is not None else db.Region()
+        bare += (db.Region(top.shapes(pin)) - metal).count()
+    if bare:
+        faults.append(f"{bare} pin shapes without metal on their drawing layer")
 
 for fault in faults:
     print(f"FAIL: {fault}")
