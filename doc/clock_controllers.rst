@@ -26,10 +26,10 @@ for a write of BURST or while scan_en is 1. They are set in one of two ways:
 
 - by an AHB write in func, which holds until the chains shift and serves a
   capture entered straight from func;
-- by scan load, as the first four flops of chain 7. In the layout of run 08
-  they stand, from scan_in[7], as burst[1], burst[0], burst[3], burst[2], so
+- by scan load, as the first four flops of chain 7. In the layout of run 13
+  they stand, from scan_in[7], as burst[0], burst[1], burst[3], burst[2], so
   the last four bits shifted in on scan_in[7] are burst[2], burst[3],
-  burst[0] and burst[1]. The chain file of the netlist at hand gives the
+  burst[1] and burst[0]. The chain file of the netlist at hand gives the
   order.
 
 A burst starts once test_mode is 1, scan_en is 0 and test_clk is low, and
@@ -89,7 +89,7 @@ The counts are scan-loaded as BURST = 0x2 (smp 2, dec 0).
      - 1
      - 20 MHz
      - Shift. Each rising edge of test_clk reaches smp_clk_gen, dec_clk_gen
-       and the hclk flops. The last four bits on scan_in[7] are 0, 0, 0, 1.
+       and the hclk flops. The last four bits on scan_in[7] are 0, 0, 1, 0.
    * - 3
      - 1
      - 1
@@ -130,7 +130,7 @@ and dec_clk_gen stays low from the fall of scan_en until it rises.
 
 For two dec pulses with smp idle (0x8) the last four bits are 0, 1, 0, 0,
 and dec_clk_gen gives the pulses 13.333 ns apart. For two pulses in each
-domain (0xA) they are 0, 1, 0, 1, and scan_en stays low for at least 9
+domain (0xA) they are 0, 1, 1, 0, and scan_en stays low for at least 9
 dec_clk periods. Each controller counts its own edges, so the two bursts are
 not aligned with each other.
 

@@ -24,7 +24,8 @@ after the ECO stage, into ``build/handoff/``.
    * - Layout
      - ``ppmr_rx.gds``
      - the final DEF, streamed with the kit's cell and SRAM layouts and the
-       metal fill on its own layers
+       metal fill on its own layers, with each pin shape also drawn on its
+       metal layer so that the parent's wires join it
    * - Abstract
      - ``ppmr_rx.lef``
      - the final database, pins and blocked layers
@@ -53,18 +54,30 @@ with a 10% derate, so the models are estimates on those paths.
 Constraint files
 ----------------
 
-.. Constraint file list of the hand-off. It follows HANDOFF_SDCS in
-   flow/handoff.mk and changes with it.
+``make handoff`` writes one constraint file for each mode and corner into
+``constraints/``, with ``pin_order.txt`` beside them:
 
-The hand-off copies these files into ``constraints/``:
+- ``ppmr_rx_func_ss_100C_1v60.sdc`` and ``ppmr_rx_func_ff_n40C_1v95.sdc``
+- ``ppmr_rx_shift_ss_100C_1v60.sdc`` and ``ppmr_rx_shift_ff_n40C_1v95.sdc``
+- ``ppmr_rx_capture_ss_100C_1v60.sdc`` and ``ppmr_rx_capture_ff_n40C_1v95.sdc``
 
-- ``ppmr_rx_func.sdc``, ``ppmr_rx_shift.sdc`` and ``ppmr_rx_capture.sdc``,
-  one for each mode;
-- ``ppmr_rx_common.sdc``, which each mode file sources;
-- ``pin_order.txt``.
+Each file stands alone and sources nothing. ``flow/handoff_sdc.tcl`` writes
+it from the flow's own SDC of that mode and the final layout with that
+corner's parasitics. The clocks, case analysis and exceptions are kept with
+their reasons, grouped by clock and interface. Each port delay is a number
+counted from the ideal clock edge at the port, and it includes the mean
+clock arrival at the block's registers at that corner: the late mean in
+input -max delays, the early mean in input -min delays and the mean in
+output delays. The header of each file lists the arrivals that it used. A
+file therefore serves its own corner only.
 
-The common file sources the sign-off command's SDC helper for the port
-budgets, so these files need that helper beside them.
+A number cannot take back the clock path that a launching register shares
+with the reference register, so the hand-off files are more pessimistic than
+the project's own timing by up to the clock's early-to-late spread (in run
+13, up to 0.24 ns at the slow corner and under 0.001 ns at the fast one).
+``make handoff`` reads every view back with an open tool and fails when a
+slack is more than 0.05 ns better than the project's own, or worse by more
+than that spread.
 
 Clock insertion
 ===============
@@ -72,9 +85,8 @@ Clock insertion
 The figures below are the late arrival of the rising edge at every clock
 sink, measured from the block's clock pin with the constraints' 5% OCV
 derate and the flow's own extraction, as ``make check-clocks`` reports them.
-They come from the layout of run 08, the final sign-off run (commit 459e58e),
-built again by ``make`` at commit 9176e4e with the same RTL and flow and the
-same figures. func and capture give identical figures for the smp and dec
+They come from the layout of run 13, built by ``make signoff`` from a clean
+clone of commit 429e145, the layout of the release. func and capture give identical figures for the smp and dec
 trees, because the burst pulses take the functional clock path.
 
 .. list-table:: Clock insertion (ns), ss_100C_1v60
@@ -90,45 +102,45 @@ trees, because the burst pulses take the functional clock path.
    * - smp_clk
      - smp tree, 2,223 registers, 6 SRAM pins
      - func, capture
-     - 3.866
-     - 3.947
-     - 4.104
-     - 4.913 to 5.632
+     - 3.567
+     - 3.692
+     - 3.998
+     - 4.248 to 4.271
    * - dec_clk
      - dec tree, 559 registers, 8 SRAM pins
      - func, capture
-     - 5.077
-     - 5.192
-     - 5.360
-     - 6.048 to 6.732
+     - 4.764
+     - 4.879
+     - 5.062
+     - 5.381 to 5.775
    * - hclk
      - 157 registers
      - func
-     - 2.358
-     - 2.417
-     - 2.452
+     - 2.333
+     - 2.423
+     - 2.493
      -
    * - test_clk
      - hclk registers
      - capture, shift
-     - 5.079
-     - 5.138
-     - 5.173
+     - 4.913
+     - 5.003
+     - 5.073
      -
    * - test_clk
      - smp tree
      - shift
-     - 9.546
-     - 9.626
-     - 9.783
-     - latest 11.311
+     - 9.214
+     - 9.339
+     - 9.644
+     - latest 9.918
    * - test_clk
      - dec tree
      - shift
-     - 10.760
-     - 10.876
-     - 11.044
-     - latest 12.415
+     - 10.441
+     - 10.556
+     - 10.739
+     - latest 11.452
 
 .. list-table:: Clock insertion (ns), ff_n40C_1v95
    :header-rows: 1
@@ -141,47 +153,47 @@ trees, because the burst pulses take the functional clock path.
      - Registers max
      - SRAM clk1 pins
    * - smp_clk
-     - smp tree
+     - smp tree, 2,223 registers, 6 SRAM pins
      - func, capture
-     - 1.350
-     - 1.389
-     - 1.427
-     - 1.742 to 2.018
+     - 1.247
+     - 1.299
+     - 1.391
+     - 1.498 to 1.499
    * - dec_clk
-     - dec tree
+     - dec tree, 559 registers, 8 SRAM pins
      - func, capture
-     - 1.785
-     - 1.811
-     - 1.857
-     - 2.145 to 2.407
+     - 1.642
+     - 1.698
+     - 1.757
+     - 1.896 to 2.039
    * - hclk
-     - hclk registers
+     - 157 registers
      - func
-     - 0.804
-     - 0.830
+     - 0.813
      - 0.842
+     - 0.864
      -
    * - test_clk
      - hclk registers
      - capture, shift
-     - 1.753
-     - 1.779
-     - 1.792
+     - 1.713
+     - 1.742
+     - 1.764
      -
    * - test_clk
      - smp tree
      - shift
-     - 3.345
-     - 3.384
-     - 3.421
-     - latest 4.013
+     - 3.227
+     - 3.279
+     - 3.372
+     - latest 3.479
    * - test_clk
      - dec tree
      - shift
-     - 3.781
-     - 3.807
-     - 3.853
-     - latest 4.403
+     - 3.631
+     - 3.686
+     - 3.746
+     - latest 4.027
 
 Each SRAM's clk1 is placed on purpose behind the registers that capture its
 read data, so the macro pins are the latest sinks of both fast trees. The
@@ -193,12 +205,12 @@ latest pin, which is an SRAM clk1. The write clocks (clk0) are not itemized.
 
 The specification asks for at most 3.5 ns of insertion on smp_clk and dec_clk,
 through the controllers, and 3.0 ns on hclk. At the slow corner smp_clk
-reaches 5.632 ns and dec_clk 6.732 ns at the SRAM clk1 pins, and their
-registers alone reach 4.104 and 5.360 ns, so both trees miss the target. hclk
-meets it at 2.452 ns. Every figure at the fast corner is within the targets.
+reaches 4.271 ns and dec_clk 5.775 ns at the SRAM clk1 pins, and their
+registers alone reach 3.998 and 5.062 ns, so both trees miss the target. hclk
+meets it at 2.493 ns. Every figure at the fast corner is within the targets.
 The parent must balance its own launch and capture registers against these
-figures. The miss is listed in signoff/pending after four attempts, which
-runs 04, 06 and 09 record.
+figures. The miss is listed in signoff/pending after five attempts, which
+runs 04, 06, 09, 11 and 12 record.
 
 Port budgets
 ------------
@@ -258,7 +270,7 @@ Full scan runs in eight chains, each inside one clock domain:
      - scan_in[7], scan_out[7]
      - 157
 
-The lengths are those of the layout of run 08, and the chain file of the
+The lengths are those of the layout of run 13, and the chain file of the
 hand-off gives the order of each chain. scan_out is gated by scan_en, so it
 is low outside shift.
 
@@ -354,7 +366,7 @@ a 27.2 um pitch, which cross the whole core, macros included. The block has
 no ring. met4 straps and met1 rails feed the cells below, and the SRAMs' met4
 rings join the met5 straps through via4. Signals use met1 to met4 only.
 
-Run 08's sign-off gave 113.4 mW at the functional workload and a static drop
+Run 13's sign-off gave 114.8 mW at the functional workload and a static drop
 of 0.048% inside the block, with both rails checked and every met5 strap fed.
 Both figures are estimates, because the SRAMs have a typical-only view. The
 specification's 3% per rail is shared between the levels, so the block leaves
@@ -379,7 +391,9 @@ Open items
   signoff/pending.
 - The SRAM timing, power and IR figures rest on the kit's typical-only SRAM
   view, so they are estimates.
-- Run 08's sign-off did not check metal density, and its LVS treats the SRAMs
+- Run 13's sign-off did not check metal density, and its DRC and LVS treat the SRAMs
   as black boxes.
-- The constraint files depend on the sign-off command's SDC helper (Constraint
-  files above).
+- The hand-off constraints are slightly pessimistic at the slow corner
+  (Constraint files above).
+- The clock wire from each read-order chain's clkbuf_16 to its SRAM has no
+  double-width rule, and no crosstalk analysis was run on it.

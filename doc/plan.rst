@@ -546,8 +546,8 @@ rings through via4. The met5 straps are the block's VPWR and VGND pins.
 Signals use met1 to met4 only.
 
 The static drop budget is 3% of the supply on each rail. At the functional
-workload (113 mW, of which 93 mW in the SRAMs at the specification's 9 mW
-each) the drop inside the block, fed over every met5 strap, is 0.05%, so
+workload (115 mW, of which 93 mW in the SRAMs at the specification's 9 mW
+each, runs/13) the drop inside the block, fed over every met5 strap, is 0.05%, so
 nearly all of the budget is left to the parent's grid and bumps.
 
 Clock trees

@@ -136,3 +136,12 @@ Overflow is global routing's, DRC the router's markers and the kit deck's.
      - 0
      - 0
      - insertion 6.09 and 6.76 ns on the old tree
+   * - 13 whole sign-off, merged tree and floorplan
+     - 429e145
+     - sign-off, GDS, hand-off
+     - +1.165 (sign-off)
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 20,268 placed cells; insertion 4.27 and 5.78 ns (open)
