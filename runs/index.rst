@@ -145,3 +145,12 @@ Overflow is global routing's, DRC the router's markers and the kit deck's.
      - 0
      - 0
      - 20,268 placed cells; insertion 4.27 and 5.78 ns (open)
+   * - 14 release 1.0
+     - 16b093e
+     - sign-off, GDS, hand-off
+     - +1.165 (sign-off)
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - identical to 13; insertion 4.27 and 5.78 ns (open)
