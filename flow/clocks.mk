@@ -39,3 +39,26 @@ check-clocks:
 	} > $(CLOCK_REPORTS)/clocks_summary.txt; \
 	tail -n 1 $(CLOCK_REPORTS)/clocks_summary.txt; \
 	exit $$status
+
+# Stage by stage figures of the functional clock trees, at each corner, from
+# sign-off's parasitics
+
+STAGE_SPEF_DIR ?= build/signoff/ppmr_rx
+
+.PHONY: clock-stages
+
+clock-stages:
+	@mkdir -p $(CLOCK_REPORTS)
+	@rm -f $(CLOCK_REPORTS)/stages_*.txt
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CORNER=$$corner CHECKPOINT=$(CLOCK_CHECKPOINT) SPEF_DIR=$(STAGE_SPEF_DIR) \
+	    REPORT=$(CLOCK_REPORTS)/stages_$$corner.txt \
+	    $(PNR_RUN) flow/report_clock_stages.tcl > $(CLOCK_DIR)/stages_$$corner.log 2>&1 || status=1; \
+	  if [ -s $(CLOCK_REPORTS)/stages_$$corner.txt ]; then \
+	    tail -n 1 $(CLOCK_REPORTS)/stages_$$corner.txt; \
+	  else \
+	    echo "clock stages $$corner: FAIL, no report (see $(CLOCK_DIR)/stages_$$corner.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
