@@ -62,3 +62,12 @@ clock-stages:
 	  fi; \
 	done; \
 	exit $$status
+
+# Picture of the clock nets of a final DEF, each domain in a colour of its own
+CLOCK_PICTURE_DEF ?= $(PNR_DIR)/8_eco.def
+CLOCK_PICTURE ?= doc/images/ppmr_rx_clock_nets.png
+.PHONY: clock-picture
+clock-picture: $(CLOCK_PICTURE_DEF) flow/clock_picture.tcl
+	mkdir -p $(dir $(CLOCK_PICTURE))
+	PICTURE=$(CLOCK_PICTURE) PICTURE_DEF=$(CLOCK_PICTURE_DEF) QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/clock_picture.tcl 2>&1 | tail -n 3; test $${PIPESTATUS[0]} -eq 0
+	test -s $(CLOCK_PICTURE)
