@@ -36,5 +36,6 @@ coverage, the flow through global placement with its checks, the
 equivalence of the placed netlist with the RTL (verdict
 EQUIVALENT) and the early sign-off run.
 
-Tag v1.0 marks the commit that adds this record; it differs from 16b093e
-only in README.rst, runs/14_release.rst and runs/index.rst.
+The commit that adds this record (b4fbae9) differs from 16b093e only in
+README.rst, runs/14_release.rst and runs/index.rst. Release 1.0 is named by
+commit 16b093e, since a clone carries no tag.
