@@ -20,6 +20,15 @@ source flow/scan_stitch.tcl
 # port buffers, ties and electrical repair
 estimate_parasitics -placement
 buffer_ports
+# buffer_ports passes over the scan outputs, which case analysis holds
+# constant in the functional mode, so each gets its buffer here.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [regexp {__(clk)?buf_\d+$} [[[$driver getInst] getMaster] getName]]} continue
+    insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] -buffer_name port_out -net_name port_out
+    puts "[$bterm getName]: buffer after [[$driver getInst] getName]"
+}
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 repair_design {*}$repair_design_args

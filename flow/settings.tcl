@@ -103,6 +103,7 @@ set scan_band 40.0
 
 # placement
 set place_density 0.60
+set port_buffer sky130_fd_sc_hd__buf_4
 set min_layer met1
 set max_layer met4
 set clock_min_layer met3
