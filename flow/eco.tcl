@@ -213,12 +213,11 @@ foreach iterm $macro_outputs {
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}$repair_design_args
 
-# Repair leaves clock nets to the tree builder, so a leaf that breaks the
-# slew limit gets the largest clock buffer. Both sides of the SRAM
-# read-capture order hang on the same leaf, which keeps the order. Where the
-# leaf has that buffer already, its loads beyond the reach get a buffer of
-# their own. Those are the SRAM clk1 order chains, which then only come later
-# than their capture registers.
+# Repair leaves clock nets alone, so a clock buffer that breaks the slew
+# limit gets the largest clock buffer, and where it has that already, its
+# loads beyond the reach get a buffer of their own. The tree stage sizes its
+# own cells and makes them dont-touch, so this serves only clock buffers that
+# came later.
 foreach inst [slew_drivers] {
     set master [[$inst getMaster] getName]
     if {![regexp {__clkbuf_\d+$} $master] || [$inst isDoNotTouch]} continue
@@ -261,8 +260,8 @@ foreach inst [slew_drivers] {
     puts "eco $mode: [llength $far] loads of [$net getName] moved to [$far_net getName]"
 }
 
-# The SRAM clk1 order chains are dont-touch, and their delay cells drive the
-# wire to the next stage weakly. A chain stage over the slew limit gets a
+# The SRAM clk1 order stages are dont-touch, and a delay cell among them
+# drives the wire to the next stage weakly. A chain stage over the slew limit gets a
 # clock buffer right at its output to drive the wire, behind a delay cell that
 # makes up for the faster edge, so the macro's clock stays later than its
 # capture registers.

@@ -109,28 +109,66 @@ set max_layer met4
 set clock_min_layer met3
 
 # clock tree
-set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_domains {u_smp_ctrl.u_out_gate smp u_dec_ctrl.u_out_gate dec u_hclk_mux.u_cell hclk}
+set clock_roots [dict keys $clock_domains]
+set clock_ports {smp_clk dec_clk hclk test_clk}
 set clock_ndr clock_double
-set clock_roots {u_smp_ctrl.u_out_gate u_dec_ctrl.u_out_gate u_hclk_mux.u_cell}
+set clock_port_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+# Ungated registers hang on a clkbuf_8 for each cluster of this many within
+# this half perimeter (um). Sign-off wants 150 ps at every register clock pin
+# at the typical corner, which a clkbuf_4 or a gate copy with more than about
+# ten registers does not give once routed.
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_leaf_size 12
+set clock_leaf_span 150.0
+# leaf drivers on one region buffer, and their half perimeter (um)
+set clock_region_fanout 8
+set clock_region_span 500.0
+# regions on one hub buffer
+set clock_hub_fanout 2
+# up to this many regions stand at the hub themselves
+set clock_direct_regions 24
+# trunk length that one clkbuf_16 drives before a repeater is added (um)
+set clock_trunk_reach 1400.0
+# hub loads on one buffer of the stage that reaches the hub
+set clock_trunk_fanout 8
+# length of the last trunk wire, into the hub
+set clock_trunk_tail 600.0
+# Early branches are sized down through these cells while their registers
+# stay this much before the latest and their slew within the limit.
+set clock_balance_cells {
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s25_1
+}
+set clock_balance_gates {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+set clock_balance_tolerance 0.15
+set clock_balance_slew 0.45
+# Register clock pins keep sharp edges: sign-off allows 150 ps at the typical
+# corner, about 0.28 ns here.
+set clock_leaf_slew 0.15
 set setup_margin 0.0
 # Hold is repaired one mode at a time at both corners, as sign-off times it.
 set hold_margin 0.10
 set hold_modes {func capture shift}
 # a clock gate copy for every cluster of this many registers within this
 # half perimeter (um)
-set gate_cluster_size 24
+set gate_cluster_size 8
 set gate_cluster_span 150.0
-# SRAM clk1 behind its capture registers' branch, by at least this ratio
-set order_buffer sky130_fd_sc_hd__clkbuf_4
-# the first stage, at the shared net, drives the wire to the macro
+# Copies that clock an SRAM's capture registers take fewer of them, so that
+# the macro's clk1 wire alone comes late enough for the read order.
+set gate_capture_size 4
+# SRAM read order: clk1 comes later than the branch of its capture
+# registers by this ratio and margin. Its wire has a clkbuf_16 of its own at
+# the capture gates. Further stages are clkbuf_4 at the pin, or a delay cell
+# of about 0.85 ns at the slow corner where the order is short by more.
 set order_wire_buffer sky130_fd_sc_hd__clkbuf_16
-# a delay cell of about 0.85 ns at the slow corner where the chain is short
-# by more than that
+set order_buffer sky130_fd_sc_hd__clkbuf_4
 set order_long_buffer sky130_fd_sc_hd__clkdlybuf4s50_2
 set order_long_delay 0.9
-set order_ratio 1.07
-set order_margin 0.15
+set order_ratio 1.11
+set order_margin 0.08
 
 # routing
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
