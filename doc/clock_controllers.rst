@@ -26,8 +26,8 @@ for a write of BURST or while scan_en is 1. They are set in one of two ways:
 
 - by an AHB write in func, which holds until the chains shift and serves a
   capture entered straight from func;
-- by scan load, as the first four flops of chain 7. In the layout of run 13
-  they stand, from scan_in[7], as burst[0], burst[1], burst[3], burst[2], so
+- by scan load, as the first four flops of chain 7. In the layouts of runs 13
+  and 15 they stand, from scan_in[7], as burst[0], burst[1], burst[3], burst[2], so
   the last four bits shifted in on scan_in[7] are burst[2], burst[3],
   burst[1] and burst[0]. The chain file of the netlist at hand gives the
   order.
@@ -151,7 +151,7 @@ Rules
   before changing test_mode.
 - Keep scan_en low for at least 9 fast periods. The last pulse comes on the
   8th edge at the latest and reaches its farthest sink within the tree's
-  insertion delay, which is under 7 ns (:doc:`Integration notes
+  insertion delay, which is under 3.5 ns (:doc:`Integration notes
   <integration>`, section Clock insertion).
 - Give the hclk capture pulse after the bursts. Where the pattern has loaded
   the BURST write select (u_regs.write_select[6]) with 1, that test_clk edge

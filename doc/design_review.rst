@@ -8,8 +8,11 @@ boundaries and corners, clock and power plans, and the design's own hazards.
 Each row gives the case that failed on the first plan, its severity, the fix
 that is now in :doc:`plan`, and the test or run that covers it. A second set
 of cases (SR) came from a later reading of the plan and the requirements,
-and a third (CR) from a review of the clock tree and floorplan changes of
-runs/11 and runs/12, which found no serious or moderate fault.
+a third (CR) from a review of the clock tree and floorplan changes of
+runs/11 and runs/12, which found no serious or moderate fault. The designed
+clock trees of runs/15 were read against the requirements twice, by readers
+who had no part in them: the first version (CT-1 to CT-10) and the kept one
+(CT-11 to CT-16, and the state of the earlier rows).
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +200,113 @@ runs/11 and runs/12, which found no serious or moderate fault.
      - A whole ``make signoff`` on the merged design, with signoff/pending
        updated from it.
      - runs/13
+   * - CT-1
+     - Balancing ran after the read-order loop and sized down the gates of
+       the capture registers with no second look at the order. The
+       fast-corner margin of slot buffer macro 1 fell to +0.012 ns at the
+       tree stage and to -0.004 ns routed.
+     - major
+     - Balancing comes first, then the order.
+     - runs/15; ``make check-clocks``, order lines at both corners
+   * - CT-2
+     - The order loop compares late with late at the slow corner and early
+       with early at the fast one, on estimated wires, while the clock check
+       compares the macro's early arrival with the registers' late one on
+       the routed layout. The loop's ratio stands in for the derates only
+       while they are uniform below the shared buffer.
+     - minor
+     - Margin 0.08 ns on top of the ratio 1.11. Routed margins are +0.058 ns
+       or more at both corners.
+     - ``make check-clocks``
+   * - CT-3
+     - An order still unmet after eight stages only printed a line.
+     - minor
+     - The tree stage stops with an error. Forced once with a 5 ns margin.
+     - runs/15
+   * - CT-4
+     - dec stays over 3.5 ns and its skew has little room.
+     - major
+     - Regions at the hub, the trunk's last stage split, capture gate copies
+       of four registers: dec 3.483 ns, skew 0.396 ns. The insertion keeps
+       only 17 ps.
+     - ``make check-clocks``; open as a weakness
+   * - CT-5
+     - Tree buffers are placed at centroids with no regard to fences and
+       macros; legalizing moves some up to 233 um, so their wires run longer
+       than the cluster span assumes.
+     - minor
+     - None. No tree cell ends in a macro or halo.
+     - runs/15 (tree stage log)
+   * - CT-6
+     - The trunk's reach and the hubs' spans exceed the measured reach, and
+       some stages reach 0.6 ns slew before routing.
+     - minor
+     - See CT-11 and CT-12, which replace it for the kept version.
+     - sign-off electrical
+   * - CT-7
+     - Every tree cell is dont-touch and the ECO repairs no dont-touch clock
+       buffer, so a slew miss in the tree would show only at sign-off.
+     - major
+     - None. No slew miss occurs.
+     - sign-off electrical; open as a weakness
+   * - CT-8
+     - The hclk port buffer drives only the test multiplexer, and the check
+       that each fast gate stands on its clock pin was dropped.
+     - minor
+     - The tree stage stops unless smp_clk and dec_clk each reach exactly
+       one fast gate. The hclk buffer stays, because sign-off wants a buffer
+       on every port.
+     - sign-off electrical (port buffers)
+   * - CT-9
+     - Sizing leaves down to clkbuf_1, sdlclkp_1 and delay cells leaves slow
+       edges on registers; sign-off failed its 150 ps clock pin slew at the
+       typical corner (286 ps).
+     - minor
+     - Leaves and gate copies are sized only while their slew stays under
+       0.15 ns at the slow corner; gate copies take at most eight registers
+       and ungated leaves are clkbuf_8 of twelve.
+     - sign-off clocks
+   * - CT-10
+     - The plan and the records described the old tree.
+     - minor
+     - doc/plan.rst, doc/integration.rst and runs/15 describe the new one.
+     - runs/15
+   * - CT-11
+     - With one repeater and a fixed 600 um tail into the hub, dec's root
+       buffer drives 2,000 um alone, past the script's reach of 1,400 um;
+       slew 0.55 ns at its loads.
+     - major
+     - None. A second repeater adds a stage and costs dec its insertion.
+       The comment says so.
+     - ``make clock-stages``; sign-off electrical
+   * - CT-12
+     - Where regions stand at the hub, they do so however far their loads
+       are: one dec region buffer drives 2,527 um to the clk0 leaf of metric
+       buffer macro 0, 0.66 ns slew by sign-off's SPEF and 0.74 ns by the
+       flow's own extraction, against the SDC's 0.75 ns.
+     - major
+     - None.
+     - ``make clock-stages``; sign-off electrical; open as a weakness
+   * - CT-13
+     - The SRAM clk1 pins see 173 to 279 ps at the typical corner behind
+       wire drivers of a millimetre or more. Sign-off's 150 ps rule counts
+       register pins only.
+     - minor
+     - None. A buffer at each pin costs dec 0.1 ns of insertion.
+     - open as a weakness (runs/15)
+   * - CT-14
+     - The hub split gives 42 hub buffers where 37 were meant, some with one
+       region.
+     - minor
+     - None; it only costs area.
+     - runs/15 (tree stage log)
+   * - CT-15
+     - The order loop's log counted one stage too many.
+     - minor
+     - It names the wire driver's cell and the stages added.
+     - tree stage log
+   * - CT-16
+     - Placement used the ECO stage's port buffer setting.
+     - minor
+     - A placement setting of its own.
+     - inspection

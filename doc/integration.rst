@@ -73,8 +73,9 @@ file therefore serves its own corner only.
 
 A number cannot take back the clock path that a launching register shares
 with the reference register, so the hand-off files are more pessimistic than
-the project's own timing by up to the clock's early-to-late spread (in run
-13, up to 0.24 ns at the slow corner and under 0.001 ns at the fast one).
+the project's own timing by up to the clock's early-to-late spread (on the
+layout of runs/15, by at most 0.10 ns at the slow corner and 0.03 ns at the
+fast one, against spreads of up to 0.30 ns).
 ``make handoff`` reads every view back with an open tool and fails when a
 slack is more than 0.05 ns better than the project's own, or worse by more
 than that spread.
@@ -85,9 +86,10 @@ Clock insertion
 The figures below are the late arrival of the rising edge at every clock
 sink, measured from the block's clock pin with the constraints' 5% OCV
 derate and the flow's own extraction, as ``make check-clocks`` reports them.
-They come from the layout of run 13, built by ``make signoff`` from a clean
-clone of commit 429e145, the layout of the release. func and capture give identical figures for the smp and dec
-trees, because the burst pulses take the functional clock path.
+They come from the layout that ``make all`` builds from commit fb24904, whose
+final DEF equals that of the whole sign-off run in runs/15. func and capture
+give identical figures for the smp and dec trees, because the burst pulses
+take the functional clock path.
 
 .. list-table:: Clock insertion (ns), ss_100C_1v60
    :header-rows: 1
@@ -102,45 +104,45 @@ trees, because the burst pulses take the functional clock path.
    * - smp_clk
      - smp tree, 2,223 registers, 6 SRAM pins
      - func, capture
-     - 3.567
-     - 3.692
-     - 3.998
-     - 4.248 to 4.271
+     - 2.661
+     - 2.830
+     - 2.940
+     - 3.006 to 3.290
    * - dec_clk
      - dec tree, 559 registers, 8 SRAM pins
      - func, capture
-     - 4.764
-     - 4.879
-     - 5.062
-     - 5.381 to 5.775
+     - 2.903
+     - 3.100
+     - 3.299
+     - 3.215 to 3.483
    * - hclk
      - 157 registers
      - func
-     - 2.333
-     - 2.423
-     - 2.493
+     - 1.920
+     - 2.019
+     - 2.094
      -
    * - test_clk
      - hclk registers
      - capture, shift
-     - 4.913
-     - 5.003
-     - 5.073
+     - 1.978
+     - 2.077
+     - 2.152
      -
    * - test_clk
      - smp tree
      - shift
-     - 9.214
-     - 9.339
-     - 9.644
-     - latest 9.918
+     - 3.857
+     - 4.026
+     - 4.136
+     - latest 4.486
    * - test_clk
      - dec tree
      - shift
-     - 10.441
-     - 10.556
-     - 10.739
-     - latest 11.452
+     - 4.108
+     - 4.305
+     - 4.504
+     - latest 4.689
 
 .. list-table:: Clock insertion (ns), ff_n40C_1v95
    :header-rows: 1
@@ -155,62 +157,62 @@ trees, because the burst pulses take the functional clock path.
    * - smp_clk
      - smp tree, 2,223 registers, 6 SRAM pins
      - func, capture
-     - 1.247
-     - 1.299
-     - 1.391
-     - 1.498 to 1.499
+     - 0.926
+     - 0.990
+     - 1.032
+     - 1.084 to 1.160
    * - dec_clk
      - dec tree, 559 registers, 8 SRAM pins
      - func, capture
-     - 1.642
-     - 1.698
-     - 1.757
-     - 1.896 to 2.039
+     - 0.986
+     - 1.054
+     - 1.118
+     - 1.138 to 1.225
    * - hclk
      - 157 registers
      - func
-     - 0.813
-     - 0.842
-     - 0.864
+     - 0.675
+     - 0.694
+     - 0.718
      -
    * - test_clk
      - hclk registers
      - capture, shift
-     - 1.713
-     - 1.742
-     - 1.764
+     - 0.695
+     - 0.714
+     - 0.738
      -
    * - test_clk
      - smp tree
      - shift
-     - 3.227
-     - 3.279
-     - 3.372
-     - latest 3.479
+     - 1.294
+     - 1.358
+     - 1.400
+     - latest 1.528
    * - test_clk
      - dec tree
      - shift
-     - 3.631
-     - 3.686
-     - 3.746
-     - latest 4.027
+     - 1.357
+     - 1.424
+     - 1.488
+     - latest 1.596
 
 Each SRAM's clk1 is placed on purpose behind the registers that capture its
 read data, so the macro pins are the latest sinks of both fast trees. The
 report gives the mean over every clock pin of a tree, SRAM pins included, and
 not over the registers alone. With 6 SRAM pins among 2,229 (smp) and 8 among
-567 (dec), the register mean lies at most 0.03 ns below the figure shown. The
+567 (dec), the register mean lies at most 0.01 ns below the figure shown. The
 report itemizes each SRAM's clk1 in func and capture, and in shift only the
 latest pin, which is an SRAM clk1. The write clocks (clk0) are not itemized.
 
 The specification asks for at most 3.5 ns of insertion on smp_clk and dec_clk,
 through the controllers, and 3.0 ns on hclk. At the slow corner smp_clk
-reaches 4.271 ns and dec_clk 5.775 ns at the SRAM clk1 pins, and their
-registers alone reach 3.998 and 5.062 ns, so both trees miss the target. hclk
-meets it at 2.493 ns. Every figure at the fast corner is within the targets.
-The parent must balance its own launch and capture registers against these
-figures. The miss is listed in signoff/pending after five attempts, which
-runs 04, 06, 09, 11 and 12 record.
+reaches 3.290 ns and dec_clk 3.483 ns, both on an SRAM clk1, and hclk
+2.094 ns, so every tree meets its target, dec_clk by 17 ps. Every figure at
+the fast corner is within the targets. The controllers' own sequencer flops
+are clocked at 0.43 ns (slow) from their pins, apart from the trees. The
+parent must balance its own launch and capture registers against these
+figures.
 
 Port budgets
 ------------
@@ -270,7 +272,7 @@ Full scan runs in eight chains, each inside one clock domain:
      - scan_in[7], scan_out[7]
      - 157
 
-The lengths are those of the layout of run 13, and the chain file of the
+The lengths are those of the layouts of runs 13 and 15 alike, and the chain file of the
 hand-off gives the order of each chain. scan_out is gated by scan_en, so it
 is low outside shift.
 
@@ -366,8 +368,8 @@ a 27.2 um pitch, which cross the whole core, macros included. The block has
 no ring. met4 straps and met1 rails feed the cells below, and the SRAMs' met4
 rings join the met5 straps through via4. Signals use met1 to met4 only.
 
-Run 13's sign-off gave 114.8 mW at the functional workload and a static drop
-of 0.048% inside the block, with both rails checked and every met5 strap fed.
+The sign-off run of runs/15 gave 116.9 mW at the functional workload and a
+static drop of 0.048% inside the block, with both rails checked and every met5 strap fed.
 Both figures are estimates, because the SRAMs have a typical-only view. The
 specification's 3% per rail is shared between the levels, so the block leaves
 nearly all of it to the parent's grid and bumps.
@@ -386,14 +388,17 @@ checks each pin's edge, layer and order against it.
 Open items
 ==========
 
-- Clock insertion on smp_clk and dec_clk misses the specification's 3.5 ns
-  at the slow corner (Clock insertion above). This is the only item in
-  signoff/pending.
+- Clock insertion on dec_clk meets the specification's 3.5 ns at the slow
+  corner by 17 ps only (Clock insertion above).
+- The SRAM clk1 pins see 173 to 279 ps at the typical corner, behind wire
+  drivers of a millimetre or more; sign-off holds only register clock pins
+  to 150 ps.
 - The SRAM timing, power and IR figures rest on the kit's typical-only SRAM
   view, so they are estimates.
-- Run 13's sign-off did not check metal density, and its DRC and LVS treat the SRAMs
+- Sign-off does not check metal density, and its DRC and LVS treat the SRAMs
   as black boxes.
 - The hand-off constraints are slightly pessimistic at the slow corner
   (Constraint files above).
-- The clock wire from each read-order chain's clkbuf_16 to its SRAM has no
-  double-width rule, and no crosstalk analysis was run on it.
+- The clock wire from each SRAM's clk1 wire driver to the macro has the
+  double-width rule only where a clkbuf_16 drives it, and no crosstalk
+  analysis was run on any clock net.

@@ -553,21 +553,42 @@ nearly all of the budget is left to the parent's grid and bumps.
 Clock trees
 ===========
 
-Each controller sits at its clock pin, and its fast clock gate takes the
-clock straight from the pin. The tree builder's buffer on the pin clocks only
-the controller's own flops. At the slow corner that brings the controller
-output 0.2 ns earlier and the tree root about 0.12 ns earlier (runs/11).
-Before the tree is built, every clock gate is copied once for each cluster
-of at most 24 of its registers within 150 um, and each copy sits at its
-cluster's centre, so that most copies drive their cluster directly. The tree
-builder then balances the sinks of each domain. It still buffers some
-copies, and it pads the ungated branches to the depth of the gated ones,
-which costs the domains part of their insertion budget.
+The flow builds every clock tree itself (``flow/cts.tcl``), so that each
+sink of a domain sits the same number of stages below its root cell and no
+branch needs padding. Below the controller output (or the hclk test
+multiplexer) come a root buffer, a repeater where the way to the hub is over
+1,400 um, hub buffers at the centroid of the domain's regions, a region
+buffer and a leaf driver. A domain with at most 24 regions has no hub
+buffers: its region buffers stand at the hub and the trunk drives them,
+which saves dec a stage on its 2.5 mm from the west edge. The trunk's last
+stage is split into clkbuf_16s of at most eight loads. Trunk, hub and region
+buffers are clkbuf_16, and their nets get double width and spacing on met3
+and met4.
 
-Each SRAM's clk1 hangs on the deepest ungated net it shares with its
-read-capture registers, behind a chain that makes it at least 7% plus
-0.15 ns later than their branch, because the macro's read data changes right
-after its next rising clock edge. The chain's first stage is a clkbuf_16
-that drives the wire to the macro, so the ECO leaves the chain alone. The
-specification's insertion delay of 3.5 ns is not met at the slow corner;
-``runs/`` gives the figures and the cause.
+Leaf drivers keep the edges sharp, because sign-off allows 150 ps at every
+register clock pin at the typical corner. Each clock gate is copied for
+every cluster of at most eight of its registers within 150 um (four for an
+SRAM's capture registers) and the copy sits at the cluster's centre. Ungated
+registers hang on a clkbuf_8 for every twelve, and each SRAM clk0 on a
+clkbuf_4 just outside the macro's halo.
+
+The leaves of one domain differ by up to 0.3 ns, and the regions' wires by
+as much again, so branches whose registers all arrive more than 0.15 ns
+before the domain's latest are sized down: hub and region buffers as far as
+delay cells, leaves and gate copies only while their edge stays sharp.
+
+Each SRAM's clk1 has a clkbuf_16 of its own next to the gates of its capture
+registers, and both hang on one region buffer, because the macro's read data
+changes right after its next rising edge and must not reach registers that
+are clocked later. The script slows the clk1 wire (a smaller driver, a second
+clkbuf_16 beside it, then clkbuf_4 at the pin) until it is 11% plus 0.08 ns
+later than the capture branch at both corners. The 11% covers the 5% early
+and late derates on the parts that the two paths do not share.
+
+Each controller's fast clock gate takes the clock straight from the pin.
+The buffer on each clock pin clocks only the controller's own sequencer
+flops, apart from the domain.
+
+At the slow corner the routed trees reach 3.290 ns (smp, on an SRAM clk1),
+3.483 ns (dec, on an SRAM clk1) and 2.094 ns (hclk), with register skew of
+0.279, 0.396 and 0.174 ns (runs/15).
