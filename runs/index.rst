@@ -154,3 +154,12 @@ Overflow is global routing's, DRC the router's markers and the kit deck's.
      - 0
      - 0
      - identical to 13; insertion 4.27 and 5.78 ns (open)
+   * - 15 clock trees built to one depth
+     - fb24904 (same final DEF as the run on the branch)
+     - sign-off, GDS, hand-off
+     - +1.239 (sign-off)
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 19,817 placed cells; insertion 3.29 and 3.48 ns (met)
