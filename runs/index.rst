@@ -163,3 +163,12 @@ Overflow is global routing's, DRC the router's markers and the kit deck's.
      - 0
      - 0
      - 19,817 placed cells; insertion 3.29 and 3.48 ns (met)
+   * - 16 release 1.1
+     - 2c7b9b8
+     - sign-off, GDS, hand-off
+     - +1.239 (sign-off)
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - identical to 15; insertion 3.29 and 3.48 ns; signed off
