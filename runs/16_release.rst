@@ -61,5 +61,9 @@ coverage, the flow through placement with its checks, the equivalence of
 the placed netlist with the RTL (verdict EQUIVALENT) and the early sign-off
 run.
 
-Not run: a second clean run at the commit of this record, which would
-check the figures just recorded.
+A second ``make signoff THREADS=8``, from a clean clone of the commit that
+added this record (58c2fe9, which differs from 2c7b9b8 only in README.rst,
+runs/16_release.rst, runs/index.rst and runs/signoff.csv), checked the
+figures just recorded. It gave ``SIGNOFF PASS ppmr_rx: 29 passed``, the
+record check included, the same final DEF and the same own checks, and took
+18 min 47 s.
