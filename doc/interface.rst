@@ -7,6 +7,11 @@ sample bus from the converter interface block (smp_clk), the AHB-Lite
 register port (hclk) and the metric link to the decoder (dec_clk). The
 internal arithmetic that produces the metrics is in :doc:`plan`.
 
+Release 1.2 changes one thing at these interfaces: a write to DROP_COUNT
+clears the drop count (`Clearing DROP_COUNT`_). In release 1.1 that write
+got an ERROR response and had no effect. Ports, the other registers and the
+timing are unchanged. Text that release 1.2 changed is marked (1.2).
+
 Ports
 =====
 
@@ -222,9 +227,9 @@ writes. Addresses are byte addresses within the 4 KB window.
      - [15:0] frequency word in use
    * - 0x028
      - DROP_COUNT
-     - RO
+     - RO, write clears (1.2)
      - 0x00000000
-     - [15:0] symbols dropped, saturating
+     - [15:0] symbols dropped, saturating; a write clears the count
 
 Responses
 ---------
@@ -236,14 +241,19 @@ has no effect when any of these holds:
 
 - haddr is not one of the addresses above, or is not word aligned;
 - hsize is not 3'b010 (32 bits);
-- it is a write to a read-only register (ID, STATUS, FREQ_WORD, DROP_COUNT).
+- it is a write to a read-only register (ID, STATUS, FREQ_WORD).
+
+A write to DROP_COUNT is not an error (1.2). Like any write it gets OKAY
+with no wait state when it is 32 bits wide and word aligned, and ERROR with no
+effect otherwise.
 
 Addresses 0x01C and 0x02C to 0xFFF are not mapped. A transfer presented in
 the second cycle of an ERROR response is taken. hrdata is 0 outside the data
 phase of a read.
 
 A write takes effect at the end of its data phase. A read in the next
-transfer, to the same register, returns the written value.
+transfer, to the same register, returns the written value. DROP_COUNT is the
+exception, since its write only starts a clear in the smp domain.
 
 Configuration set
 -----------------
@@ -261,6 +271,10 @@ acknowledged.
 - A set carries a load-frequency flag, which is raised by a write to
   FREQ_INIT (even of the same value) and by the resend after a reset. Other
   writes leave the loop state unchanged.
+- A set also carries a clear flag (1.2), which is raised by a write to
+  DROP_COUNT and by nothing else. A DROP_COUNT write starts a transfer like a
+  configuration write, and the set that it sends holds the current register
+  values, so it changes nothing on the smp side except the count.
 - The set is sent again after hresetn, with the reset values and the flag,
   and again whenever the smp domain leaves reset, with the current values and
   the flag. A set still in transit when hresetn falls is lost: the smp copy
@@ -279,6 +293,63 @@ set to FREQ_INIT, the integrator and the lock count to 0. Each decided symbol
 then updates the loop as :doc:`plan` gives. FREQ_WORD and STATUS.LOCK follow
 the smp side with a delay of a few hclk cycles: the smp side holds a snapshot
 until the hclk side acknowledges it, then takes the next one.
+
+Clearing DROP_COUNT
+-------------------
+
+DROP_COUNT counts symbols dropped at the FIFO (`Metric link`_) and saturates
+at 0xFFFF. From release 1.2 software clears it with a 32-bit write of any
+value to 0x028, without a reset. The write completes at once with OKAY and
+raises the clear flag, and STATUS.CONFIG_BUSY reads 1 from the data phase of
+the write until the set that carries the flag has been acknowledged.
+
+The smp side clears the count on the smp_clk rising edge that follows the edge
+on which it captures that set. This is the edge on which a load-frequency flag
+in the same set would restart the loop. As for any set, the time from the
+write to that edge is not fixed, and is about 4 smp_clk plus 2 hclk cycles.
+
+A symbol dropped in the cycle that ends with the clearing edge is counted
+after the clear, so the count becomes 1 rather than 0. No drop is lost or
+counted twice across a clear.
+
+DROP_COUNT reads the status snapshot, as FREQ_WORD does. Reads made between
+the write and the clearing edge return the count from before the clear, which
+may still rise. Reads keep returning snapshots from before the clear until the
+first snapshot taken after it reaches hclk, and from then on they return the
+drops counted since the clear. With the nominal clocks that snapshot has
+arrived 12 hclk cycles after the data phase of the first STATUS read that
+returns CONFIG_BUSY = 0, so a DROP_COUNT read starting that late or later
+returns a count from after the clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Clear written while a set is in transit
+     - The clear goes in the next set, like any write made while a transfer
+       is pending. CONFIG_BUSY stays 1 until that set is acknowledged.
+   * - Two clears back to back
+     - Both are taken with OKAY. If the second is written before the set of
+       the first has started, one set carries both and the count is cleared
+       once. Otherwise each set clears the count when it is captured, and
+       drops between the two captures are cleared by the second.
+   * - Clear while the count is saturated at 0xFFFF
+     - The count goes to 0 (1 with a drop in that cycle) and counts again.
+   * - Clear written while smp_rst_n is low
+     - OKAY. DROP_COUNT reads 0 during the reset, and the set that carries
+       the clear is captured within a few smp_clk cycles of the release,
+       before any symbol can be decided, so the clear has no visible effect.
+   * - Clear written in the first hclk cycle after hresetn rises
+     - OKAY. The clear goes in the default set that follows the release, or in
+       the set after it, and the count then clears. hresetn alone leaves the
+       count unchanged.
+   * - Clear written in the first smp_clk cycle after smp_rst_n rises
+     - OKAY. The clear goes in the resend of the set or in the set after it.
+       Both are captured before any symbol can be decided, so the count stays
+       0 and no later drop is cleared.
+   * - DROP_COUNT write with hsize other than 3'b010, or to 0x029 to 0x02B
+     - ERROR, with no clear and no change to CONFIG_BUSY.
 
 Resets
 ======
@@ -342,6 +413,8 @@ Requests that meet
      - The loop restarts from FREQ_INIT.
    * - FIFO full when a symbol is decided
      - The symbol is dropped whole and counted.
+   * - A drop in the cycle in which a clear takes effect (1.2)
+     - The drop is counted after the clear, so DROP_COUNT becomes 1.
    * - FIFO empty
      - The metric buffer writes nothing.
    * - Both frames full
@@ -350,4 +423,4 @@ Requests that meet
      - They never address the same word: the read is of a slot written at
        least three cycles before, and the write side is 25 symbols ahead.
    * - Register read and write in back-to-back transfers
-     - The read returns the written value.
+     - The read returns the written value (DROP_COUNT aside).
