@@ -192,6 +192,9 @@ include flow/clocks.mk
 include tools/equiv.mk
 include flow/handoff.mk
 
+# release 1.2 ECO
+include eco/eco.mk
+
 # Continuous integration, the README's test command: the function checks with
 # mutants and coverage, the flow through placement with its checks, the
 # equivalence of the placed netlist with the RTL and the early sign-off run.
