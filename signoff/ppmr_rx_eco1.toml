@@ -111,3 +111,25 @@ reason = "the pulse counts change only by a register write or by scan shift, whi
 
 [power]
 mode = "func"
+
+# The ECO starts from the routed release 1.1 database.
+[frozen]
+start = "build/pnr/8_eco.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    # gates of the old cones that the ECO left without a load
+    "_13416_", "_13678_", "_13681_", "_13682_", "_13684_", "_13686_", "_13687_", "_13690_", "_13691_", "_13694_", "_13697_", "_13698_", "_13699_", "_13700_", "_13702_", "_13703_", "_13704_", "_13705_", "_13706_", "_13707_", "_13708_", "_13710_", "_13711_", "_24418_", "_24452_", "_24453_", "_24454_", "_24455_", "_24456_", "_24457_",
+    # the four new registers, each on an existing clock leaf of its domain
+    "u_regs.write_select[10]$_DFF_PN0_", "u_regs.clear_pending$_DFF_PN0_", "u_regs.held_clear$_DFF_P_",
+    "u_regs.cfg_clear_drops$_DFF_PP0_",
+]
+reason = "the DROP_COUNT clear removes the dead gates of the changed cones and adds four registers (write_select[10], clear_pending and held_clear in hclk, cfg_clear_drops in smp)"
+
+# ECO size, estimated from the changed cones before the first sign-off run
+[[goal]]
+figure = "cells_added"
+max = 80
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
