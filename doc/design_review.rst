@@ -12,7 +12,9 @@ a third (CR) from a review of the clock tree and floorplan changes of
 runs/11 and runs/12, which found no serious or moderate fault. The designed
 clock trees of runs/15 were read against the requirements twice, by readers
 who had no part in them: the first version (CT-1 to CT-10) and the kept one
-(CT-11 to CT-16, and the state of the earlier rows).
+(CT-11 to CT-16, and the state of the earlier rows). Release 1.2's DROP_COUNT
+clear was read against the requirements and :doc:`interface` by a reader who
+had no part in it (EC-1 to EC-4); EC-5 and EC-6 came from the ECO work.
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +312,58 @@ who had no part in them: the first version (CT-1 to CT-10) and the kept one
      - minor
      - A placement setting of its own.
      - inspection
+   * - EC-1
+     - hresetn falls while the smp side captures a set. The held set is reset
+       asynchronously, so with a clear in transit the capture flop of the
+       clear flag can go metastable into the 16 count flops, and the count is
+       cleared in part. The other fields can be captured as a mix of old and
+       reset values (release 1.1 behaviour), which the interface document
+       described as "lost".
+     - serious
+     - The held clear flag has no reset, so a clear is taken whole or not at
+       all. The other held fields keep their reset, because the default set
+       that follows the release overwrites them and reloads the loop; the
+       document now says so.
+     - ECO sign-off crossings and equivalence; bench run ``test=drop_clear``
+       (hresetn around a clear in transit)
+   * - EC-2
+     - The RTL patch alone fails the release 1.1 bench (``test=registers``
+       expects ERROR on a DROP_COUNT write), and no test covers the clear.
+     - serious
+     - The bench patch changes that one expectation and adds a test of every
+       case of the clear.
+     - bench runs ``test=registers`` and ``test=drop_clear`` on the patched
+       copy
+   * - EC-3
+     - Two rows of the clear's case table did not match the RTL: after an
+       smp reset the clear is taken up to about 20 smp_clk cycles after the
+       release (a set in transit goes first), and a clear written right after
+       the release can go in a set ahead of the resend.
+     - minor
+     - The rows give the RTL's behaviour. The outcome (no visible effect) was
+       right.
+     - bench run ``test=drop_clear`` (smp reset cases)
+   * - EC-4
+     - The read bound of 12 hclk cycles after CONFIG_BUSY falls was stated
+       without a derivation. Worked from the handshakes it is at most 10 to 12
+       cycles.
+     - minor
+     - The derivation is in :doc:`interface`.
+     - bench run ``test=drop_clear`` measures the delay on every clear
+   * - EC-5
+     - smp_rst_n falls while hclk captures a status snapshot. The snapshot is
+       reset asynchronously, so a read of STATUS, FREQ_WORD or DROP_COUNT in
+       the first three hclk cycles of the reset can return a mix of old and
+       zero bits before the status registers clear (release 1.1 behaviour).
+     - minor
+     - None in release 1.2: it affects only reads made while the domain
+       enters reset, and the change request leaves the status path alone.
+       The interface document states it.
+     - open as a weakness
+   * - EC-6
+     - The router moved a dec clock leaf wire near a new cell in the first
+       ECO layout, adding 1 ps to dec insertion, which has 17 ps of margin.
+     - moderate
+     - The ECO holds every clock net whose pins did not change, keeps new
+       cells 2 um clear of those wires, and fails if any held wire changed.
+     - ECO layout stage; ``make check-clocks`` on the ECO database

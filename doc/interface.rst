@@ -277,8 +277,12 @@ acknowledged.
   values, so it changes nothing on the smp side except the count.
 - The set is sent again after hresetn, with the reset values and the flag,
   and again whenever the smp domain leaves reset, with the current values and
-  the flag. A set still in transit when hresetn falls is lost: the smp copy
-  keeps its values until the default set arrives after the release.
+  the load-frequency flag. A pending clear flag rides along with the set
+  that is sent. The held set is reset by hresetn, so a set in transit when
+  hresetn falls can be captured with some fields already at their reset
+  values. The default set that follows the release then overwrites every
+  field and restarts the loop, about 10 cycles later. The clear flag alone has
+  no reset, so it is captured whole or not at all (1.2).
 - The smp side applies a set as soon as it captures it. METRIC_SCALE is taken
   once per symbol, when the symbol is decided; the loop gains, TRACK_EN and
   LOCK_THRESH at the next loop update. The time from the write to the capture
@@ -316,10 +320,18 @@ DROP_COUNT reads the status snapshot, as FREQ_WORD does. Reads made between
 the write and the clearing edge return the count from before the clear, which
 may still rise. Reads keep returning snapshots from before the clear until the
 first snapshot taken after it reaches hclk, and from then on they return the
-drops counted since the clear. With the nominal clocks that snapshot has
-arrived 12 hclk cycles after the data phase of the first STATUS read that
-returns CONFIG_BUSY = 0, so a DROP_COUNT read starting that late or later
-returns a count from after the clear.
+drops counted since the clear. A DROP_COUNT read that starts 12 hclk cycles or
+more after the data phase of the first STATUS read that returns
+CONFIG_BUSY = 0 returns a count from after the clear.
+
+The bound follows from the two handshakes at the nominal clocks, with each
+two-stage synchronizer taking up to two cycles of its clock. The status
+snapshot is taken at most every 6 hclk plus 6 smp_clk cycles (195 ns), and a
+snapshot reaches the hclk register at most 3 hclk cycles after it is taken.
+CONFIG_BUSY falls at least 2 hclk cycles after the capture edge, which is one
+smp_clk cycle before the clearing edge. A fresh snapshot is therefore in the
+register at most 12.5 + 195 + 60 - 40 = 227.5 ns after CONFIG_BUSY falls, which
+is less than 12 hclk cycles.
 
 .. list-table::
    :header-rows: 1
@@ -337,17 +349,22 @@ returns a count from after the clear.
    * - Clear while the count is saturated at 0xFFFF
      - The count goes to 0 (1 with a drop in that cycle) and counts again.
    * - Clear written while smp_rst_n is low
-     - OKAY. DROP_COUNT reads 0 during the reset, and the set that carries
-       the clear is captured within a few smp_clk cycles of the release,
-       before any symbol can be decided, so the clear has no visible effect.
+     - OKAY. DROP_COUNT reads 0 during the reset. The set that carries the
+       clear is captured within about 20 smp_clk cycles of the release (a
+       set that was in transit when the reset fell goes first), before any
+       symbol can be decided, so the clear has no visible effect.
    * - Clear written in the first hclk cycle after hresetn rises
      - OKAY. The clear goes in the default set that follows the release, or in
        the set after it, and the count then clears. hresetn alone leaves the
        count unchanged.
    * - Clear written in the first smp_clk cycle after smp_rst_n rises
-     - OKAY. The clear goes in the resend of the set or in the set after it.
-       Both are captured before any symbol can be decided, so the count stays
-       0 and no later drop is cleared.
+     - OKAY. The clear goes in a set sent ahead of the resend, or in the
+       resend itself. Either is captured within about 22 smp_clk cycles of
+       the release, before any symbol can be decided, so the count stays 0
+       and no later drop is cleared.
+   * - hresetn falls while a set with a clear is in transit
+     - The clear takes effect whole or not at all. The count is never
+       cleared in part.
    * - DROP_COUNT write with hsize other than 3'b010, or to 0x029 to 0x02B
      - ERROR, with no clear and no change to CONFIG_BUSY.
 
@@ -363,7 +380,10 @@ Resets
    * - smp_rst_n alone
      - The smp pipeline, the frequency loop and DROP_COUNT clear; symbols in
        the pipeline and records in the FIFO are lost. Samples are ignored.
-       STATUS, FREQ_WORD and DROP_COUNT read 0. Once released, the smp side
+       STATUS.LOCK, FREQ_WORD and DROP_COUNT read 0 from the fourth hclk
+       cycle after smp_rst_n falls, while STATUS.CONFIG_BUSY follows the
+       hclk side. A read in the first three cycles can return a
+       value taken while the snapshot was being reset. Once released, the smp side
        gets the registers' current set with the load-frequency flag. The dec
        side keeps its frames and continues the filling frame with the next
        records.
