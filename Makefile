@@ -169,9 +169,10 @@ early: $(PNR_DIR)/4_place.odb
 	signoff run signoff/ppmr_rx.toml --early $(PNR_DIR)/4_place.def
 
 # The whole sign-off, then the project's own checks of what it does not
-# measure and the hand-off views with their read-backs; every one runs, and
-# the target fails if any of them failed. SIGNOFF_ARGS=--record writes the
-# run's figures to runs/signoff.csv.
+# measure and the hand-off views with their read-backs, for release 1.1 and
+# then for the release 1.2 ECO; every one runs, and the target fails if any
+# of them failed. SIGNOFF_ARGS=--record writes the run's figures to
+# runs/signoff.csv.
 signoff: $(PNR_DIR)/8_eco.gds
 	status=0; \
 	signoff run signoff/ppmr_rx.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -179,6 +180,7 @@ signoff: $(PNR_DIR)/8_eco.gds
 	$(MAKE) check-clocks CLOCK_CHECKPOINT=$(PNR_DIR)/8_eco.odb || status=1; \
 	$(MAKE) check-shift-paths || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 clean-pnr:
@@ -196,12 +198,15 @@ include flow/handoff.mk
 include eco/eco.mk
 
 # Continuous integration, the README's test command: the function checks with
-# mutants and coverage, the flow through placement with its checks, the
-# equivalence of the placed netlist with the RTL and the early sign-off run.
+# mutants and coverage, of release 1.1 and of the release 1.2 patched copy,
+# the flow through placement with its checks, the equivalence of the placed
+# netlist with the RTL and the early sign-off run.
 CI_DIR := build/ci
 .PHONY: ci
 ci:
 	signoff run signoff/ppmr_rx.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function -j $(THREADS)
+	$(MAKE) eco-src
+	signoff run signoff/ppmr_rx_eco1.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/eco_function -j $(THREADS)
 	$(MAKE) ci-place
 	$(MAKE) equiv
 	signoff run signoff/ppmr_rx.toml --early $(PNR_DIR)/4_place.def --out $(CI_DIR)/early -j $(THREADS)

@@ -82,3 +82,12 @@ signoff-eco: $(PNR_DIR)/$(ECO_OUTPUT).gds
 	$(MAKE) handoff HANDOFF_DB=$(PNR_DIR)/$(ECO_OUTPUT).odb HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 	  HANDOFF_CHAINS=$(PNR_DIR)/$(ECO_OUTPUT)_scan_chains.txt || status=1; \
 	exit $$status
+
+# pictures of the ECO with its cells marked, for the documents
+.PHONY: eco-picture
+eco-picture: $(PNR_DIR)/$(ECO_OUTPUT).odb flow/eco_picture.tcl
+	mkdir -p doc/images
+	PICTURE=doc/images/ppmr_rx_eco_drop_clear.png PICTURE_CLOSE=doc/images/ppmr_rx_eco_drop_clear_close.png \
+	  PICTURE_DEF=$(PNR_DIR)/$(ECO_OUTPUT).def ECO_CHANGES=$(PNR_DIR)/reports/$(ECO_OUTPUT)_changes.txt \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/eco_picture.tcl 2>&1 | tail -n 3; test $${PIPESTATUS[0]} -eq 0
+	test -s doc/images/ppmr_rx_eco_drop_clear.png -a -s doc/images/ppmr_rx_eco_drop_clear_close.png

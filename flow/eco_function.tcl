@@ -494,7 +494,9 @@ reroute $touched
 
 # electrical repair of the ECO's nets
 # The new cones may load a net far from its driver. Repair runs on extracted
-# wires, with every net that the ECO left alone kept as it is.
+# wires, with every net that the ECO left alone and every cell that it did not
+# add kept as they are, so that it buffers the new loads rather than resize
+# or move a frozen cell.
 proc read_parasitics {label} {
     foreach {corner name} $::eco_corner_names {
         set spef $::reports/${::output}_${label}_$name.spef
@@ -514,9 +516,18 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
     lappend kept_nets $net
 }
+set kept_cells {}
+foreach inst [$block getInsts] {
+    if {$inst in $added || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend kept_cells $inst
+}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 foreach net $kept_nets {
     $net setDoNotTouch 0
+}
+foreach inst $kept_cells {
+    $inst setDoNotTouch 0
 }
 set repair_cells {}
 foreach inst [$block getInsts] {
