@@ -148,39 +148,58 @@ while {[llength $orphans] > 0} {
 puts "eco: [llength $removed] cells removed: [lsort -index 1 $removed]"
 
 # places
-# Each new cell starts at the mean of the existing pins that it connects to,
-# three passes so that cells fed only by new cells follow them.
+# A new register first goes to the mean of the old pins that it connects to,
+# and then beside the nearest register on its clock and reset, whose clock
+# leaf and scan enable it joins, so that those nets stay short. A new gate
+# goes to the mean of its loads, so that a copied cone gathers at the
+# registers that it feeds and only its inputs run far, from the old drivers.
+# Passes repeat until gates that feed other new gates have places too.
 proc pin_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
     return [list $x $y]
 }
+proc mean_place {inst pins} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach other $pins {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} continue
+        if {$other_inst in $::added && ![dict exists $::placed [$other_inst getName]]} continue
+        lassign [pin_xy $other] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {$count == 0} {
+        return 0
+    }
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+    dict set ::placed [$inst getName] 1
+    return 1
+}
 set placed {}
-for {set pass 0} {$pass < 3} {incr pass} {
-    foreach inst $added {
-        set sum_x 0
-        set sum_y 0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            foreach other [$net getITerms] {
-                set other_inst [$other getInst]
-                if {$other_inst eq $inst} continue
-                if {$other_inst in $added && ![dict exists $placed [$other_inst getName]]} continue
-                lassign [pin_xy $other] x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                incr count
+foreach register $new_registers {
+    set inst [lindex $register 0]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            lappend pins {*}[[$iterm getNet] getITerms]
+        }
+    }
+    if {[mean_place $inst $pins]} continue
+    # only new gates around it: the old pins one gate further out
+    set far {}
+    foreach pin $pins {
+        if {[$pin getInst] eq $inst} continue
+        foreach iterm [[$pin getInst] getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend far {*}[[$iterm getNet] getITerms]
             }
         }
-        if {$count == 0} continue
-        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-        $inst setPlacementStatus PLACED
-        dict set placed [$inst getName] 1
     }
-}
-foreach inst $added {
-    if {![dict exists $placed [$inst getName]]} {
+    if {![mean_place $inst $far]} {
         error "eco: no place for [$inst getName]"
     }
 }
@@ -228,8 +247,28 @@ foreach register $new_registers {
     $scan_in setDoNotTouch $kept
     connect_kept [$nearest findITerm SCD] [[$inst findITerm Q] getNet]
     lappend chain_inserts [$nearest getName] [$inst getName]
+    $inst setLocation [[$nearest getBBox] xMin] [[$nearest getBBox] yMin]
     puts [format "eco: %s on the clock leaf %s of %s, %.1f um away, ahead of it in its chain" \
         [$inst getName] [[[$nearest findITerm $clock_pin] getNet] getName] [$nearest getName] [expr {$best / double($dbu)}]]
+}
+
+
+for {set pass 0} {$pass < 20} {incr pass} {
+    foreach inst $added {
+        if {[dict exists $placed [$inst getName]]} continue
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend pins {*}[[$iterm getNet] getITerms]
+            }
+        }
+        mean_place $inst $pins
+    }
+}
+foreach inst $added {
+    if {![dict exists $placed [$inst getName]]} {
+        error "eco: no place for [$inst getName]"
+    }
 }
 
 # New cells whose place lies in a unit's band join the band's group, or legal
