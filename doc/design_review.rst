@@ -324,8 +324,9 @@ had no part in it (EC-1 to EC-4); EC-5 and EC-6 came from the ECO work.
        all. The other held fields keep their reset, because the default set
        that follows the release overwrites them and reloads the loop; the
        document now says so.
-     - ECO sign-off crossings and equivalence; bench run ``test=drop_clear``
-       (hresetn around a clear in transit)
+     - the RTL patch (no reset on ``held_clear``), ECO sign-off crossings
+       and equivalence; no simulation places hresetn on a capture edge, so
+       the partial clear was shown by reasoning and a review probe only
    * - EC-2
      - The RTL patch alone fails the release 1.1 bench (``test=registers``
        expects ERROR on a DROP_COUNT write), and no test covers the clear.

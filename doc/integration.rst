@@ -9,6 +9,51 @@ The smp and dec clocks pass through the block's own clock controllers, which
 give the at-speed capture bursts, and the insertion figures below count from
 the clock pins through them.
 
+Release 1.2
+===========
+
+Release 1.2 adds one function: a 32-bit write to DROP_COUNT clears the drop
+count (:doc:`interface`, where the changed text is marked). It was made as
+an ECO on the routed database of release 1.1, so the outline, pins, pin
+order, power grid and clock trees are those of release 1.1, and no cell of
+release 1.1 moved or changed size. The ECO removed 30 gates of the old
+cones and added 71 cells: 56 gates of the new cones, four scan flops, ten
+buffers and one antenna cell. ``make signoff-eco`` writes release 1.2's
+views into ``build/handoff_eco/``, with the same files as the list below,
+and ``make handoff`` still writes release 1.1's into ``build/handoff/``.
+
+What an integrator sees change, between the two sets of views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2 against release 1.1
+   * - LEF
+     - identical but for the antenna figures of one pin, haddr[2], whose
+       net was routed again
+   * - Netlist and scan chains
+     - four new scan flops (``u_regs.write_select[10]``,
+       ``u_regs.clear_pending``, ``u_regs.held_clear`` and
+       ``u_regs.cfg_clear_drops``); chain 4 (smp) grows to 372 flops and
+       chain 7 (hclk) to 160, so test patterns must be generated again
+   * - Constraints
+     - the same clocks, exceptions and case analysis; port delays move by
+       at most 2 ps, with the mean clock arrival
+   * - Timing models
+     - the register port's worst input setup, over its pins and input
+       slews, grows from 2.183 to 2.808 ns at ss_100C_1v60 and from 0.729
+       to 0.931 ns at ff_n40C_1v95, through the new decode of a DROP_COUNT
+       write (haddr[5] gains most, 1.12 ns on its rising edge); the
+       smallest clock-to-output of hreadyout grows from 3.317 to 3.419 ns,
+       because its register now also feeds the new response logic; the
+       worst hold requirement (hresetn) is unchanged; every arc of the
+       smp and dec ports moves by 9 ps or less
+   * - Clock insertion
+     - dec unchanged in cells and wires; smp and hclk leaves gained one
+       flop each, and every figure of the table below moves by at most
+       4 ps (hclk registers max 2.098 ns)
+
 Hand-off views
 ==============
 

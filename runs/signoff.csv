@@ -13,3 +13,17 @@ ppmr_rx,setup_slack_ns,1.23936
 ppmr_rx,synth_cells,14287
 ppmr_rx,timed_endpoints,19659
 ppmr_rx,wire_length_um,1.52891e+06
+ppmr_rx_eco1,bench_msymbols_per_s,4
+ppmr_rx_eco1,cell_area_um2,222682
+ppmr_rx_eco1,core_area_um2,4.67048e+06
+ppmr_rx_eco1,die_area_um2,4.76835e+06
+ppmr_rx_eco1,excepted_endpoints,7359
+ppmr_rx_eco1,exceptions,30
+ppmr_rx_eco1,hold_slack_ns,0.101822
+ppmr_rx_eco1,max_delays_ns,45.833
+ppmr_rx_eco1,period_ns,12.5
+ppmr_rx_eco1,power_mw,116.885
+ppmr_rx_eco1,setup_slack_ns,1.23689
+ppmr_rx_eco1,synth_cells,14259
+ppmr_rx_eco1,timed_endpoints,19688
+ppmr_rx_eco1,wire_length_um,1.53338e+06
