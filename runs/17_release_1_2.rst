@@ -11,13 +11,16 @@ changed: release 1.1's RTL, bench and scripts stay as they are, and
 ``make`` still rebuilds its database (final DEF byte for byte that of
 record 16). The RTL patch (``eco/drop_clear_rtl.patch``, 38 lines added and
 18 removed in ``ppmr_regs``, ``ppmr_fifo`` and ``ppmr_rx``) and the bench
-patch (``eco/drop_clear_bench.patch``, 699 added, 20 removed) are applied to
-a copy by ``make eco-src``, and ``flow/eco_function.tcl`` copies the changed
-cones into the routed release 1.1 database.
+patch (``eco/drop_clear_bench.patch``: 734 lines added and 9 removed in the
+testbench, 53 and 5 in ``model/make_cases.py``, and the acquisition case
+files that it generates) are applied to a copy by ``make eco-src``, and
+``flow/eco_function.tcl`` copies the changed cones into the routed release
+1.1 database.
 
-The release run is one ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from
-a clean clone of commit 5e64208. It rebuilt release 1.1 and signed it off,
-then built release 1.2 from it and signed that off:
+Two clean-clone runs of ``make signoff THREADS=8`` decided the release. The
+first, at commit 5e64208 with ``SIGNOFF_ARGS=--record``, rebuilt release 1.1
+and signed it off, then built release 1.2 from it and signed that off, and
+wrote the figures of both configurations to runs/signoff.csv:
 
 .. code-block:: text
 
@@ -34,15 +37,35 @@ then built release 1.2 from it and signed that off:
    handoff-faults: every read-back failed on its broken views
    handoff: views of build/pnr/9_eco_drop_clear.odb in build/handoff_eco, all read back
 
-The run took 39 min 44 s and ended with status 0. Release 1.1's final DEF is
+It took 39 min 44 s and ended with status 0. Release 1.1's final DEF is
 byte for byte that of record 16, and release 1.2's that of the working build
-whose figures are given below. The run wrote runs/signoff.csv for both
-configurations, so neither record check had anything to compare with; in
-the clone the lock check had no reference, and it passes from the project
-folder on the same limits file. CI (``.ci/run``, empty HOME, 4 threads, beside
-the release run) passed on the same commit in 6 min 45 s, with the ECO's
-function checks (bench, mutants 30 of 30 and 20 of 20, coverage) on the
-patched copy.
+whose figures are given below. In the clone the lock check had no reference;
+it passes from the project folder on the same limits file. CI (``.ci/run``,
+empty HOME, 4 threads) passed on the same commit in 6 min 45 s, with the
+ECO's function checks (bench, mutants 30 of 30 and 20 of 20, coverage) on
+the patched copy.
+
+A second mutant draw then found a survivor that a better test could catch
+(below), and commit bef897a adds that test to the bench patch; nothing else
+changes, and the layouts stay as they were. The release run is the second
+clean-clone run, at bef897a, without ``--record``, so that both record checks
+compare with the figures of the first:
+
+.. code-block:: text
+
+   SIGNOFF PASS ppmr_rx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SCAN PASS, CLOCK_CTRL PASS, XPROP PASS; check-clocks: PASS on build/pnr/8_eco.odb
+   check_shift_paths on build/pnr/8_eco.odb: PASS, 3267 pins
+   handoff: views of build/pnr/8_eco.odb in build/handoff, all read back
+   SIGNOFF PASS ppmr_rx_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SCAN PASS, CLOCK_CTRL PASS, XPROP PASS; check-clocks: PASS on build/pnr/9_eco_drop_clear.odb
+   check_shift_paths on build/pnr/9_eco_drop_clear.odb: PASS, 3271 pins
+   handoff: views of build/pnr/9_eco_drop_clear.odb in build/handoff_eco, all read back
+
+It took 39 min 44 s and ended with status 0. Both record checks passed, both
+final DEFs are byte for byte those of the first run, and the ECO's mutants
+check caught 30 of 30 and 20 of 20 with the new bench. CI passed on bef897a
+in 7 min 5 s.
 
 Finding the changed cones
 =========================
@@ -220,9 +243,19 @@ What failed or went unchecked
   run that judged them, not from a separate review estimate. Sign-off counts
   197 nets routed again, against the goal of 200, because it also counts
   neighbours that the router moved.
-- Review rows EC-1 and EC-5 stay as release 1.1 had them, and a second
-  mutant draw (``--seed 2``) leaves two survivors in release 1.1 logic; see
-  the README.
+- Review rows EC-1 and EC-5 stay as release 1.1 had them.
+- A second mutant draw (``--seed 2``) on 5e64208 left two survivors in
+  release 1.1 logic. ``u_decision.scale_load`` stuck at 1 reloads the gain
+  every cycle, which changes metric 15 of the symbol before a METRIC_SCALE
+  change, and only when symbols follow with no guard slots (legal at the
+  sample bus). The acquisition run of bef897a sends ten such symbols around
+  a METRIC_SCALE write and catches it (record 323: metric 15 is 63 where 47
+  was expected); the draw then catches 30 of 30 and 19 of 20.
+  ``u_fifo.write_bin`` never reset cannot change a port: while the smp reset
+  is low, and for at least 12 cycles after it, the FIFO's hold blocks every
+  push and the pointer is cleared synchronously, so it equals the reset
+  value whenever it is used. An induction proof of that, run beside the
+  design, is not part of the repository.
 - The bench's drop-in-the-clearing-cycle check rests on the pipeline timing
   of the reference model, some bounds of the clear run are the bench's own
   tolerances, and only the nominal clock frequencies were run.

@@ -173,7 +173,7 @@ Overflow is global routing's, DRC the router's markers and the kit deck's.
      - 0
      - identical to 15; insertion 3.29 and 3.48 ns; signed off
    * - 17 release 1.2, DROP_COUNT clear as an ECO
-     - 5e64208
+     - bef897a (first run at 5e64208)
      - sign-off of both releases, GDS, hand-off
      - +1.237 (sign-off)
      - 0
