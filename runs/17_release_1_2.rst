@@ -261,3 +261,10 @@ What failed or went unchecked
   tolerances, and only the nominal clock frequencies were run.
 - No crosstalk analysis; no metal density check; SRAMs black boxes in DRC
   and LVS, as for release 1.1.
+
+A third ``make signoff THREADS=8``, from a clean clone of the commit that
+added this record (8c47df5, which differs from bef897a only in README.rst,
+runs/17_release_1_2.rst and runs/index.rst), gave the same verdicts:
+``SIGNOFF PASS ppmr_rx: 29 passed`` and ``SIGNOFF PASS ppmr_rx_eco1: 30
+passed``, both with their record checks, every own check passing on both
+databases, and the same two final DEFs. It took 47 min 46 s.
