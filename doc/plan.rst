@@ -592,3 +592,62 @@ flops, apart from the domain.
 At the slow corner the routed trees reach 3.290 ns (smp, on an SRAM clk1),
 3.483 ns (dec, on an SRAM clk1) and 2.094 ns (hclk), with register skew of
 0.279, 0.396 and 0.174 ns (runs/15).
+
+Release 1.3: clock electrical ECO
+---------------------------------
+
+Release 1.3 changes no function. It repairs clock nets of the routed
+release 1.2 database (``9_eco_drop_clear``) in a stage of its own
+(``flow/eco_clock.tcl``, output ``10_eco_clock``), and keeps releases 1.1
+and 1.2 as they are. Its targets, at the slow corner by sign-off's
+parasitics unless named: every pin of the smp, dec and hclk trees in func
+mode at most 0.50 ns of transition at ss_100C_1v60; every SRAM clock pin
+(clk0 and clk1 of all seven macros) at most 150 ps at tt_025C_1v80; dec
+insertion at most 3.40 ns over every sink, SRAM pins included, and smp and
+hclk no later than in release 1.2; the read order of each macro (review
+SR-1) at +0.05 ns or more at the slow and fast corners; skew within the
+specification and no more than 20 ps worse than release 1.2 per domain;
+worst setup and hold in every mode and corner no more than 10 ps worse than
+release 1.2.
+
+Measured on release 1.2 with sign-off's parasitics (``make clock-stages``):
+
+* ``clock_root_dec`` (clkbuf_16 at the west edge) drives 2,000 um of met3 to
+  the three trunk buffers at the hub: 0.475 ns at its output and 0.553 ns at
+  the loads. The driver is limited by the 310 fF of wire: a wider wire adds
+  capacitance, so no metal-only change brings it under 0.50 ns.
+* ``clock_region_dec_0`` drives 2,527 um to the clk0 leaf of metric buffer
+  macro 0 (0.664 ns), ``clock_region_dec_1`` 1,836 um to the clk0 leaf of
+  macro 1 (0.495 ns), and ``clock_region_dec_9``, a clkbuf_4, 619 um to the
+  clk0 leaf of macro 3 and one register leaf (0.512 ns).
+* Five clk1 pins miss 150 ps at the typical corner (metric buffer macros 0
+  to 3 and slot buffer macro 2, 173 to 279 ps), because their last driver
+  stands next to the capture gates and the wire to the pin is 750 to
+  1,340 um long.
+
+The changes:
+
+1. A clkbuf_16 repeater halfway along ``clock_root_dec``'s wire. Every dec
+   sink passes through it, so each dec branch gains the same one stage.
+2. A clkbuf_16 repeater halfway along the wires of ``clock_region_dec_0`` and
+   ``clock_region_dec_1``. The two macro clk0 branches gain a stage that the
+   other dec branches do not have; on these lengths the repeater takes about
+   as much delay out of the wire and the leaf's slow input edge as it adds,
+   and clk0 is a write clock with no order constraint.
+3. ``clock_region_dec_9`` from clkbuf_4 to clkbuf_8 in its place.
+4. The last clk1 driver of metric buffer macros 1 to 3 and slot buffer
+   macro 2 moves from the capture gates to the clk1 pin; the long wire then
+   lies between the two clk1 buffers, each branch keeps its stage count, and
+   the pin gets a short, sharp edge. Metric buffer macro 0 has a single clk1
+   buffer; it gets a second one at the pin, which brings it to the stage
+   count of the others and adds to its read order margin, the smallest of
+   all (+0.023 ns at the slow corner by sign-off's parasitics).
+5. Every other cell stays locked, every clock and signal net that keeps its
+   pins is held while the router runs, the stage fails if a held clock wire
+   moves, and repair runs only where a timing path needs it. The new and
+   moved cells are placed in free rows outside the macro halos.
+
+``make check-clocks`` takes the targets as a configuration of the check
+(``CLOCK_TARGETS=release_1_3``), and ``make clock-stages`` reports each clock
+net's coupling capacitance as a share of its total from the sign-off SPEF.
+No crosstalk delay analysis is made.
