@@ -14,6 +14,33 @@ set domain_insertion [target DOMAIN_INSERTION_NS 3.5]
 set hclk_insertion [target HCLK_INSERTION_NS 3.0]
 set order_margin [target ORDER_MARGIN_NS 0.0]
 
+# A target given with a corner list applies at those corners alone.
+proc at_corner {name} {
+    expr {![info exists ::env($name)] || $::corner in $::env($name)}
+}
+if {![at_corner ORDER_MARGIN_CORNERS]} {
+    set order_margin 0.0
+}
+set dec_insertion [expr {[at_corner DEC_INSERTION_CORNERS] ? [target DEC_INSERTION_NS $domain_insertion] : $domain_insertion}]
+
+# release figures, as mode corner clock value
+proc reference {name} {
+    set figures {}
+    if {![info exists ::env($name)]} {
+        return $figures
+    }
+    if {[llength $::env($name)] % 4} {
+        return -code error "$name is not a list of mode, corner, clock and figure"
+    }
+    foreach {mode corner clock value} $::env($name) {
+        if {![string is double -strict $value]} {
+            return -code error "$name has no figure for $mode $corner $clock"
+        }
+        dict set figures "$mode $corner $clock" $value
+    }
+    return $figures
+}
+
 # The controllers' own flops sit at the clock pins ahead of the domain
 # trees, so they are reported apart and not held to the tree targets.
 set controller_cells {u_smp_ctrl.* u_dec_ctrl.*}
@@ -52,6 +79,9 @@ set parasitics none
 if {![dict exists $mode_sdcs $mode]} {
     stop "no constraints for mode $mode"
 }
+if {[catch {reference INSERTION_REFERENCE} insertion_reference] || [catch {reference SKEW_REFERENCE} skew_reference]} {
+    stop [expr {[info exists skew_reference] ? $skew_reference : $insertion_reference}]
+}
 switch $corner {
     slow {
         set libs $slow_libs
@@ -65,9 +95,20 @@ switch $corner {
         set corner_name ff_n40C_1v95
         set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
     }
+    typical {
+        set libs [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib]
+        set library sky130_fd_sc_hd__tt_025C_1v80
+        set corner_name tt_025C_1v80
+        set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+    }
     default {
         stop "no corner $corner"
     }
+}
+# Targets stated on sign-off's parasitics are not checked on our own extraction.
+set spef_given [expr {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""}]
+if {[info exists ::env(SPEF_REQUIRED)] && $::env(SPEF_REQUIRED) && !$spef_given} {
+    stop "these targets need sign-off's parasitics, and SPEF_DIR is not set"
 }
 set_thread_count $threads
 foreach lib $libs {
@@ -190,7 +231,7 @@ proc spread {pins} {
 # targets of each mode: clock, skew limit, insertion limit
 switch $mode {
     func {
-        set checked [list smp_clk_gen $fast_skew $domain_insertion dec_clk_gen $fast_skew $domain_insertion hclk $slow_skew $hclk_insertion]
+        set checked [list smp_clk_gen $fast_skew $domain_insertion dec_clk_gen $fast_skew $dec_insertion hclk $slow_skew $hclk_insertion]
         set expected {smp_clk smp_clk_gen dec_clk dec_clk_gen hclk test_clk}
     }
     capture {
@@ -232,6 +273,14 @@ foreach {name skew_limit insertion_limit} $checked {
     } else {
         item [expr {$figure <= $insertion_limit ? "PASS" : "FAIL"}] [list $name insertion_max_ns] $figure $insertion_limit $detail
     }
+    if {[dict exists $insertion_reference "$mode $corner $name"]} {
+        set before [dict get $insertion_reference "$mode $corner $name"]
+        set growth [format %.3f [expr {$figure - $before}]]
+        set limit [target INSERTION_GROWTH_NS 0.0]
+        item [expr {$growth <= $limit ? "PASS" : "FAIL"}] [list $name insertion_growth_ns] $growth $limit \
+            [format "%.3f against %.3f in the reference, latest %s" $figure $before [lindex $worst 1]]
+        dict unset insertion_reference "$mode $corner $name"
+    }
     # The SRAM clock pins stand behind their capture registers on purpose
     # (the order check below), so skew is taken over the registers alone.
     set register_pins {}
@@ -248,6 +297,20 @@ foreach {name skew_limit insertion_limit} $checked {
     set skew [format %.3f [expr {[lindex $worst 0] - [lindex $best 0]}]]
     item [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}] [list $name skew_ns] $skew $skew_limit \
         [format "%s %.3f to %s %.3f, over %d registers" [lindex $worst 1] [lindex $worst 0] [lindex $best 1] [lindex $best 0] [llength $register_pins]]
+    if {[info exists ::env(SKEW_REFERENCE)]} {
+        if {![dict exists $skew_reference "$mode $corner $name"]} {
+            item FAIL [list $name skew_growth_ns] - "" "no reference skew for $name in $mode at $corner"
+            continue
+        }
+        set before [dict get $skew_reference "$mode $corner $name"]
+        set growth [format %.3f [expr {$skew - $before}]]
+        set limit [target SKEW_GROWTH_NS 0.0]
+        item [expr {$growth <= $limit ? "PASS" : "FAIL"}] [list $name skew_growth_ns] $growth $limit \
+            [format "%.3f against %.3f in the reference, %s to %s" $skew $before [lindex $worst 1] [lindex $best 1]]
+    }
+}
+foreach key [dict keys $insertion_reference "$mode $corner *"] {
+    item FAIL [list [lindex $key 2] insertion_growth_ns] - "" "reference insertion for [lindex $key 2], which has no insertion figure in $mode"
 }
 
 # clocks without a target of their own in this mode
@@ -405,6 +468,120 @@ if {$mode in {func capture}} {
             item [expr {$figure >= $order_margin ? "PASS" : "FAIL"}] $item $figure $order_margin \
                 [format "%d registers, worst %s late %.3f, clk%d early %.3f late %.3f, credit %.3f from %s" \
                     [dict size $captured] $cell $register_late $port $macro_early $macro_late $credit $shared]
+        }
+    }
+}
+
+# Transition at every pin of the functional trees: each net from the
+# controller output or the hclk multiplexer down, drivers and every load.
+proc transition {pin} {
+    set worst ""
+    foreach edge {rise fall} {
+        set value [get_property $pin slew_max_$edge]
+        if {[string is double -strict $value] && abs($value) < 1e6 && ($worst eq "" || $value > $worst)} {
+            set worst $value
+        }
+    }
+    return $worst
+}
+proc tree_pins {root} {
+    set output [get_pins -of_objects [get_cells $root] -filter "direction==output"]
+    set pins [list $output]
+    set front [list $output]
+    for {set depth 0} {$depth < 64 && [llength $front]} {incr depth} {
+        set next {}
+        foreach driver $front {
+            set net [get_nets -quiet -of_objects $driver]
+            if {$net in {"" NULL}} continue
+            foreach load [get_pins -quiet -of_objects $net] {
+                if {[get_property $load direction] ne "input"} continue
+                lappend pins $load
+                set master [get_property [get_cells -of_objects $load] ref_name]
+                if {[regexp {__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)} $master] ||
+                    ([regexp {__s?dlclkp} $master] && [get_property $load lib_pin_name] eq "CLK")} {
+                    set output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction==output"]
+                    lappend pins {*}$output
+                    lappend next {*}$output
+                }
+            }
+        }
+        set front $next
+    }
+    return $pins
+}
+if {$mode eq "func" && [info exists ::env(CLOCK_TRANSITION_NS)] && [at_corner CLOCK_TRANSITION_CORNERS]} {
+    set limit [target CLOCK_TRANSITION_NS 0.0]
+    foreach {name root} {smp_clk_gen u_smp_ctrl.u_out_gate dec_clk_gen u_dec_ctrl.u_out_gate hclk u_hclk_mux.u_cell} {
+        if {[llength [get_cells -quiet $root]] != 1} {
+            item FAIL [list $name transition_ns] - "" "no cell $root"
+            continue
+        }
+        set pins [tree_pins $root]
+        set reached {}
+        set worst ""
+        set missing ""
+        set over {}
+        foreach pin $pins {
+            dict set reached [get_full_name $pin] 1
+            set value [transition $pin]
+            if {$value eq ""} {
+                set missing [get_full_name $pin]
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            set net [expr {$net in {"" NULL} ? "no net" : [get_full_name $net]}]
+            if {$worst eq "" || $value > [lindex $worst 0]} {
+                set worst [list $value [get_full_name $pin] $net]
+            }
+            if {[format %.3f $value] > $limit && (![dict exists $over $net] || $value > [dict get $over $net])} {
+                dict set over $net $value
+            }
+        }
+        if {$missing ne ""} {
+            item FAIL [list $name transition_ns] - "" "no transition at $missing"
+            continue
+        }
+        set unreached [lmap pin [expr {[dict exists $sinks $name] ? [dict get $sinks $name] : {}}] {
+            expr {[dict exists $reached [get_full_name $pin]] ? [continue] : [get_full_name $pin]}
+        }]
+        if {[llength $unreached]} {
+            item FAIL [list $name transition_ns] [llength $unreached] "" "clock pins not reached from $root, first [lindex $unreached 0]"
+            continue
+        }
+        set figure [format %.3f [lindex $worst 0]]
+        set nets [lmap {net value} [lsort -stride 2 -index 1 -real -decreasing $over] {format "%s %.3f" $net $value}]
+        item [expr {$figure <= $limit ? "PASS" : "FAIL"}] [list $name transition_ns] $figure $limit \
+            [format "worst %s on %s, over %d pins from %s; %d nets over the limit%s" [lindex $worst 1] [lindex $worst 2] \
+                [llength $pins] $root [dict size $over] [expr {[dict size $over] ? " ([join $nets {, }])" : ""}]]
+    }
+}
+
+# transition at each SRAM clock pin
+if {$mode eq "func" && [info exists ::env(SRAM_TRANSITION_NS)] && [at_corner SRAM_TRANSITION_CORNERS]} {
+    set limit [target SRAM_TRANSITION_NS 0.0]
+    set macros [lsort [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[[$inst getMaster] getName] eq $sram ? [$inst getName] : [continue]}
+    }]]
+    if {[llength $macros] == 0} {
+        item FAIL {transition macros} 0 "" "no $sram instance"
+    }
+    foreach macro $macros {
+        foreach port {0 1} {
+            set what [list [string map {\\ {}} $macro] clk${port}_transition_ns]
+            set pin [get_pins -quiet $macro/clk$port]
+            set value [expr {[llength $pin] == 1 ? [transition $pin] : ""}]
+            if {$value eq ""} {
+                item FAIL $what - "" "no transition at $macro/clk$port"
+                continue
+            }
+            set net [get_nets -of_objects $pin]
+            set driver [lmap candidate [get_pins -quiet -of_objects $net] {
+                expr {[get_property $candidate direction] eq "output" ? [get_full_name $candidate] : [continue]}
+            }]
+            set figure [format %.3f $value]
+            item [expr {$figure <= $limit ? "PASS" : "FAIL"}] $what $figure $limit \
+                [format "net %s, driver %s, %d loads" [get_full_name $net] [expr {$driver eq "" ? "none" : [join $driver ,]}] \
+                    [expr {[llength [get_pins -quiet -of_objects $net]] - [llength $driver]}]]
         }
     }
 }

@@ -11,16 +11,56 @@ CLOCK_CORNERS ?= slow fast
 # FAST_SKEW_NS, SLOW_SKEW_NS, DOMAIN_INSERTION_NS, HCLK_INSERTION_NS and
 # ORDER_MARGIN_NS override the targets.
 
+# Target sets: the specification's, or those of a release
+CLOCK_TARGETS ?= specification
+CHECK_CLOCK_CORNERS = $(CLOCK_CORNERS)
+CLOCK_TARGET_ENV =
+
+# Release 1.3, clock electrical ECO. Its targets are stated on sign-off's
+# parasitics, so the check fails without SPEF_DIR. The typical corner is
+# added for the SRAM clock pins.
+ifeq ($(CLOCK_TARGETS),release_1_3)
+CHECK_CLOCK_CORNERS = $(filter-out typical,$(CLOCK_CORNERS)) typical
+
+# Release 1.2 figures (mode corner clock ns), from sign-off's parasitics of
+# release 1.2 in the run of record 17 (runs/17): insertion over every sink,
+# register skew per domain.
+RELEASE_1_2_INSERTION = \
+  func slow smp_clk_gen 3.160 \
+  func slow hclk 2.030
+RELEASE_1_2_SKEW = \
+  func slow smp_clk_gen 0.260 func slow dec_clk_gen 0.328 func slow hclk 0.171 \
+  func fast smp_clk_gen 0.115 func fast dec_clk_gen 0.129 func fast hclk 0.042 \
+  func typical smp_clk_gen 0.155 func typical dec_clk_gen 0.188 func typical hclk 0.073 \
+  capture slow smp_clk_gen 0.260 capture slow dec_clk_gen 0.328 capture slow test_clk 0.171 \
+  capture fast smp_clk_gen 0.115 capture fast dec_clk_gen 0.129 capture fast test_clk 0.042 \
+  capture typical smp_clk_gen 0.155 capture typical dec_clk_gen 0.188 capture typical test_clk 0.073 \
+  shift slow smp_clk_gen 0.260 shift slow dec_clk_gen 0.328 shift slow test_clk 0.171 \
+  shift fast smp_clk_gen 0.115 shift fast dec_clk_gen 0.129 shift fast test_clk 0.042 \
+  shift typical smp_clk_gen 0.155 shift typical dec_clk_gen 0.188 shift typical test_clk 0.073
+
+CLOCK_TARGET_ENV = SPEF_REQUIRED=1 \
+  CLOCK_TRANSITION_NS=0.50 CLOCK_TRANSITION_CORNERS=slow \
+  SRAM_TRANSITION_NS=0.150 SRAM_TRANSITION_CORNERS=typical \
+  DEC_INSERTION_NS=3.40 DEC_INSERTION_CORNERS=slow \
+  INSERTION_REFERENCE="$(strip $(RELEASE_1_2_INSERTION))" INSERTION_GROWTH_NS=0.000 \
+  SKEW_REFERENCE="$(strip $(RELEASE_1_2_SKEW))" SKEW_GROWTH_NS=0.020 \
+  ORDER_MARGIN_NS=0.05 ORDER_MARGIN_CORNERS="slow fast"
+else ifneq ($(CLOCK_TARGETS),specification)
+CLOCK_TARGET_ERROR = no clock target set $(CLOCK_TARGETS) (specification or release_1_3)
+endif
+
 .PHONY: check-clocks
 
 # Every mode and corner runs, even after a failure, so that the summary is whole.
 check-clocks:
+	@if [ -n "$(CLOCK_TARGET_ERROR)" ]; then echo "check-clocks: FAIL, $(CLOCK_TARGET_ERROR)"; exit 1; fi
 	@mkdir -p $(CLOCK_REPORTS)
 	@rm -f $(CLOCK_REPORTS)/clocks_*.txt
 	@status=0; \
 	for mode in $(CLOCK_MODES); do \
-	  for corner in $(CLOCK_CORNERS); do \
-	    MODE=$$mode CORNER=$$corner CHECKPOINT=$(CLOCK_CHECKPOINT) CLOCK_DIR=$(CLOCK_DIR) \
+	  for corner in $(CHECK_CLOCK_CORNERS); do \
+	    $(CLOCK_TARGET_ENV) MODE=$$mode CORNER=$$corner CHECKPOINT=$(CLOCK_CHECKPOINT) CLOCK_DIR=$(CLOCK_DIR) \
 	      REPORT=$(CLOCK_REPORTS)/clocks_$${mode}_$$corner.txt \
 	      $(PNR_RUN) flow/check_clocks.tcl > $(CLOCK_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
 	    if [ -s $(CLOCK_REPORTS)/clocks_$${mode}_$$corner.txt ]; then \
@@ -32,7 +72,7 @@ check-clocks:
 	done; \
 	{ grep -h -v '^clocks ' $(CLOCK_REPORTS)/clocks_*_*.txt | grep '^FAIL'; \
 	  grep -h '^clocks ' $(CLOCK_REPORTS)/clocks_*_*.txt; \
-	  for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  for mode in $(CLOCK_MODES); do for corner in $(CHECK_CLOCK_CORNERS); do \
 	    [ -s $(CLOCK_REPORTS)/clocks_$${mode}_$$corner.txt ] || echo "clocks $$mode $$corner: FAIL, no report"; \
 	  done; done; \
 	  echo "check-clocks: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ) on $(CLOCK_CHECKPOINT)"; \
@@ -47,19 +87,26 @@ STAGE_SPEF_DIR ?= build/signoff/ppmr_rx
 
 .PHONY: clock-stages
 
+# Each clock net's coupling capacitance is then taken from the same SPEF.
 clock-stages:
 	@mkdir -p $(CLOCK_REPORTS)
-	@rm -f $(CLOCK_REPORTS)/stages_*.txt
+	@rm -f $(CLOCK_REPORTS)/stages_*.txt $(CLOCK_REPORTS)/coupling_*.txt
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
+	  rm -f $(CLOCK_DIR)/clock_nets_$$corner.txt; \
 	  CORNER=$$corner CHECKPOINT=$(CLOCK_CHECKPOINT) SPEF_DIR=$(STAGE_SPEF_DIR) \
-	    REPORT=$(CLOCK_REPORTS)/stages_$$corner.txt \
+	    REPORT=$(CLOCK_REPORTS)/stages_$$corner.txt CLOCK_NETS=$(CLOCK_DIR)/clock_nets_$$corner.txt \
 	    $(PNR_RUN) flow/report_clock_stages.tcl > $(CLOCK_DIR)/stages_$$corner.log 2>&1 || status=1; \
 	  if [ -s $(CLOCK_REPORTS)/stages_$$corner.txt ]; then \
 	    tail -n 1 $(CLOCK_REPORTS)/stages_$$corner.txt; \
 	  else \
 	    echo "clock stages $$corner: FAIL, no report (see $(CLOCK_DIR)/stages_$$corner.log)"; status=1; \
 	  fi; \
+	  case $$corner in slow) name=ss_100C_1v60;; fast) name=ff_n40C_1v95;; typical) name=tt_025C_1v80;; *) name=$$corner;; esac; \
+	  spef=$$(ls $(STAGE_SPEF_DIR)/parasitics/$$name.spef $(STAGE_SPEF_DIR)/$$name.spef 2> /dev/null | head -n 1); \
+	  python3 flow/clock_coupling.py --corner $$corner "$$spef" $(CLOCK_DIR)/clock_nets_$$corner.txt \
+	    > $(CLOCK_REPORTS)/coupling_$$corner.txt 2>&1 || status=1; \
+	  tail -n 1 $(CLOCK_REPORTS)/coupling_$$corner.txt; \
 	done; \
 	exit $$status
 

@@ -44,8 +44,13 @@ switch $corner {
         set library sky130_fd_sc_hd__ff_n40C_1v95
         set corner_name ff_n40C_1v95
     }
+    typical {
+        set libs [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib]
+        set library sky130_fd_sc_hd__tt_025C_1v80
+        set corner_name tt_025C_1v80
+    }
     default {
-        stop "no corner '$corner' (slow or fast)"
+        stop "no corner '$corner' (slow, fast or typical)"
     }
 }
 foreach file [concat $libs [list $sram_lib $checkpoint $func_sdc]] {
@@ -407,6 +412,19 @@ foreach {clock root sources} $domains {
     set open [expr {[dict exists $open_outputs $clock] ? [lsort -unique [dict get $open_outputs $clock]] : {}}]
     say "[llength $open] cells on the tree have an unconnected output[expr {[llength $open] ? ": [join $open {, }]" : ""}]"
     say ""
+}
+
+# clock nets with loads, for the coupling table
+if {[info exists ::env(CLOCK_NETS)]} {
+    file mkdir [file dirname $::env(CLOCK_NETS)]
+    set handle [open $::env(CLOCK_NETS) w]
+    foreach stage $stages {
+        if {[dict get $stage loads] == 0} continue
+        set driver [get_cells -of_objects [dict get $stage output]]
+        puts $handle [string map {\\ {}} [join [list [dict get $stage domain] [get_full_name [dict get $stage net]] \
+            [get_full_name $driver] [dict get $stage master]] " "]]
+    }
+    close $handle
 }
 
 # Path of a sink back to the domain's clock port: the port and the pins
