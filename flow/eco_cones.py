@@ -24,7 +24,6 @@ import random
 import re
 import subprocess
 import sys
-import tempfile
 from collections import Counter
 
 sys.setrecursionlimit(100000)
@@ -310,6 +309,7 @@ def main():
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--work", help="folder for the SAT miters, by default eco_cones beside --tcl")
     parser.add_argument("--rounds", type=int, default=40)
     args = parser.parse_args()
 
@@ -359,7 +359,8 @@ def main():
         dense = words[4] | words[5] | words[6]
         base[leaf] = 0 if held else words[0] | sparse << GROUP | dense << (2 * GROUP)
     examples = []
-    folder = tempfile.mkdtemp(prefix="eco_cones_")
+    folder = args.work or os.path.join(os.path.dirname(os.path.abspath(args.tcl)), "eco_cones")
+    os.makedirs(folder, exist_ok=True)
 
     for round_number in range(args.rounds):
         width = 3 * GROUP + len(examples)
