@@ -180,7 +180,9 @@ signoff: $(PNR_DIR)/8_eco.gds
 	$(MAKE) check-clocks CLOCK_CHECKPOINT=$(PNR_DIR)/8_eco.odb || status=1; \
 	$(MAKE) check-shift-paths || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) check-fifo-reset || status=1; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) signoff-eco-clock || status=1; \
 	exit $$status
 
 clean-pnr:
@@ -196,6 +198,9 @@ include flow/handoff.mk
 
 # release 1.2 ECO
 include eco/eco.mk
+include eco/clock.mk
+# proof that the FIFO write pointer's reset changes no port
+include tests/fifo_reset/fifo_reset.mk
 
 # Continuous integration, the README's test command: the function checks with
 # mutants and coverage, of release 1.1 and of the release 1.2 patched copy,
@@ -206,6 +211,7 @@ CI_DIR := build/ci
 ci:
 	signoff run signoff/ppmr_rx.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function -j $(THREADS)
 	$(MAKE) eco-src
+	$(MAKE) check-fifo-reset
 	signoff run signoff/ppmr_rx_eco1.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/eco_function -j $(THREADS)
 	$(MAKE) ci-place
 	$(MAKE) equiv

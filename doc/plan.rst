@@ -600,54 +600,77 @@ Release 1.3 changes no function. It repairs clock nets of the routed
 release 1.2 database (``9_eco_drop_clear``) in a stage of its own
 (``flow/eco_clock.tcl``, output ``10_eco_clock``), and keeps releases 1.1
 and 1.2 as they are. Its targets, at the slow corner by sign-off's
-parasitics unless named: every pin of the smp, dec and hclk trees in func
-mode at most 0.50 ns of transition at ss_100C_1v60; every SRAM clock pin
-(clk0 and clk1 of all seven macros) at most 150 ps at tt_025C_1v80; dec
-insertion at most 3.40 ns over every sink, SRAM pins included, and smp and
-hclk no later than in release 1.2; the read order of each macro (review
-SR-1) at +0.05 ns or more at the slow and fast corners; skew within the
-specification and no more than 20 ps worse than release 1.2 per domain;
-worst setup and hold in every mode and corner no more than 10 ps worse than
-release 1.2.
+parasitics unless named, are:
 
-Measured on release 1.2 with sign-off's parasitics (``make clock-stages``):
+#. every pin of the smp, dec and hclk trees in func mode at most 0.50 ns of
+   transition at ss_100C_1v60,
+#. every SRAM clock pin (clk0 and clk1 of all seven macros) at most 150 ps
+   at tt_025C_1v80,
+#. dec insertion at most 3.40 ns over every sink, SRAM pins included, and
+   smp and hclk no later than in release 1.2,
+#. the read order of each macro (review SR-1) at +0.05 ns or more at the
+   slow and fast corners, skew within the specification and no more than
+   20 ps worse than release 1.2 per domain, worst setup and hold in every
+   mode and corner no more than 10 ps worse than release 1.2, and SIGNOFF
+   PASS.
+
+Release 1.2 misses the first three on a few nets, measured with sign-off's
+parasitics (``make clock-stages``):
 
 * ``clock_root_dec`` (clkbuf_16 at the west edge) drives 2,000 um of met3 to
   the three trunk buffers at the hub: 0.475 ns at its output and 0.553 ns at
-  the loads. The driver is limited by the 310 fF of wire: a wider wire adds
-  capacitance, so no metal-only change brings it under 0.50 ns.
+  the loads. The driver is limited by the 310 fF of wire.
 * ``clock_region_dec_0`` drives 2,527 um to the clk0 leaf of metric buffer
-  macro 0 (0.664 ns), ``clock_region_dec_1`` 1,836 um to the clk0 leaf of
-  macro 1 (0.495 ns), and ``clock_region_dec_9``, a clkbuf_4, 619 um to the
+  macro 0 (0.664 ns), and ``clock_region_dec_9``, a clkbuf_4, 619 um to the
   clk0 leaf of macro 3 and one register leaf (0.512 ns).
+  ``clock_region_dec_1`` drives 1,836 um to the clk0 leaf of macro 1
+  (0.495 ns).
 * Five clk1 pins miss 150 ps at the typical corner (metric buffer macros 0
   to 3 and slot buffer macro 2, 173 to 279 ps), because their last driver
   stands next to the capture gates and the wire to the pin is 750 to
   1,340 um long.
+* The read order of metric buffer macro 0 is +0.023 ns at the slow corner
+  and +0.049 ns at the fast one, under target 4's +0.05 ns.
 
-The changes:
+A repeater halfway along the dec root adds a whole stage (0.26 ns) to every
+dec sink, so the ECO keeps the stage counts and moves cells instead:
 
-1. A clkbuf_16 repeater halfway along ``clock_root_dec``'s wire. Every dec
-   sink passes through it, so each dec branch gains the same one stage.
-2. A clkbuf_16 repeater halfway along the wires of ``clock_region_dec_0`` and
-   ``clock_region_dec_1``. The two macro clk0 branches gain a stage that the
-   other dec branches do not have; on these lengths the repeater takes about
-   as much delay out of the wire and the leaf's slow input edge as it adds,
-   and clk0 is a write clock with no order constraint.
-3. ``clock_region_dec_9`` from clkbuf_4 to clkbuf_8 in its place.
-4. The last clk1 driver of metric buffer macros 1 to 3 and slot buffer
-   macro 2 moves from the capture gates to the clk1 pin; the long wire then
-   lies between the two clk1 buffers, each branch keeps its stage count, and
-   the pin gets a short, sharp edge. Metric buffer macro 0 has a single clk1
-   buffer; it gets a second one at the pin, which brings it to the stage
-   count of the others and adds to its read order margin, the smallest of
-   all (+0.023 ns at the slow corner by sign-off's parasitics).
-5. Every other cell stays locked, every clock and signal net that keeps its
-   pins is held while the router runs, the stage fails if a held clock wire
-   moves, and repair runs only where a timing path needs it. The new and
-   moved cells are placed in free rows outside the macro halos.
+#. The three dec trunk buffers move back along the root wire to 1,400 um
+   from the root buffer. The root wire gets shorter and the trunk wires
+   longer by as much, which leaves the insertion where it was.
+#. ``clock_region_dec_0`` and ``clock_region_dec_1`` move onto the root wire
+   above their macros and take the root as input. Their wires then run only
+   down the channels to the clk0 leaves, 1,400 and 1,650 um. These two
+   branches have one stage fewer than the rest of dec, so the write clocks
+   of macros 0 and 1 come about 0.7 ns before the dec registers; the write
+   paths of these macros have 8.2 ns of setup slack at the slow corner.
+#. ``clock_region_dec_9`` goes from clkbuf_4 to clkbuf_8.
+#. The last clk1 buffer of metric buffer macros 1 to 3 and slot buffer
+   macro 2 moves from the capture gates onto its own wire, about 250 um
+   before the pin (where a row is free), and its input takes the long part
+   of the wire. Antenna loads on that long part go with it. Each branch
+   keeps its stages. Metric buffer macro 0 had a single clk1 buffer; it gets
+   a second one, at the same place on its wire, which gives it the stage
+   count of the others and lifts its read order.
+#. The rerouted clock nets keep single width on met3 and double width and
+   spacing on met4. At double width the met3 wires cannot keep their spacing
+   past the grid's via stacks under each met4 strap, so they step over to
+   met4 and back every 27 um, and the extra cuts triple their resistance in
+   the sign-off extraction.
+#. Every other cell stays locked, every net whose pins did not change,
+   clock or signal, is held while the router runs, and the stage fails if a
+   held wire moves. New and moved cells take free rows with no held met1 or
+   met2 wire over them, so that the router reaches their pins.
+
+The second clk1 buffer of macro 0 costs its read paths setup slack: at the
+typical corner they become the worst setup paths of func and capture mode,
+85 ps under release 1.2's worst, against target 4's 10 ps. The read order
+window that meets both that clause and the order floor of +0.05 ns at the
+fast corner is about 20 ps wide, under the spread between layout trials
+(runs/18).
 
 ``make check-clocks`` takes the targets as a configuration of the check
-(``CLOCK_TARGETS=release_1_3``), and ``make clock-stages`` reports each clock
-net's coupling capacitance as a share of its total from the sign-off SPEF.
-No crosstalk delay analysis is made.
+(``CLOCK_TARGETS=release_1_3``, on sign-off's parasitics), and
+``make clock-stages`` reports each clock net's coupling capacitance as a
+share of its total from the sign-off SPEF. No crosstalk delay analysis is
+made.

@@ -1,4 +1,4 @@
-# Pictures of the ECO database with the ECO's cells and rerouted nets marked:
+# Pictures of an ECO database with the ECO's cells and their nets marked:
 # the whole die and a close view of the area that the ECO touched
 
 source flow/settings.tcl
@@ -11,20 +11,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set resolution [expr {double([[$block getDieArea] dx]) / $dbu / 1000.0}]
 
-# added cells and rerouted nets from the ECO's change report
+# added, moved and resized cells and their nets from the ECO's change report
 set added {}
 set report [open $::env(ECO_CHANGES)]
 foreach line [split [read $report] \n] {
-    if {[regexp {^added (\S+) } $line -> name]} {
+    if {[regexp {^(added|moved|resized) (\S+) } $line -> kind name] && $name ni $added} {
         lappend added $name
     }
 }
 close $report
 if {[llength $added] == 0} {
-    error "no added cells in $::env(ECO_CHANGES)"
+    error "no added, moved or resized cells in $::env(ECO_CHANGES)"
 }
 
-# the close view spans the added cells with a margin
+# the close view spans these cells with a margin
 set x0 1e12
 set y0 1e12
 set x1 -1e12
