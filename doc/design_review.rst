@@ -14,7 +14,13 @@ clock trees of runs/15 were read against the requirements twice, by readers
 who had no part in them: the first version (CT-1 to CT-10) and the kept one
 (CT-11 to CT-16, and the state of the earlier rows). Release 1.2's DROP_COUNT
 clear was read against the requirements and :doc:`interface` by a reader who
-had no part in it (EC-1 to EC-4); EC-5 and EC-6 came from the ECO work.
+had no part in it (EC-1 to EC-4); EC-5 and EC-6 came from the ECO work. The
+plan of release 1.3's clock ECO was read the same way, against the
+requirements, :doc:`plan`, the clock stage report of release 1.2 and rows
+SR-1, CT-7 and CT-11 to CT-13, before any layout was made (CK-1 to CK-13).
+The plan that was reviewed placed repeaters on the dec root and on both far
+clk0 region nets and put the clk1 buffers at the pins; the kept ECO differs
+where the rows say so.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +145,10 @@ had no part in it (EC-1 to EC-4); EC-5 and EC-6 came from the ECO work.
      - Each capture register's clock must arrive no later than its macro's
        clock pin, at both corners in func and capture. The clock tree is
        built for it and a project script checks it.
-     - ``make check-clocks`` (order_dout1_ns lines) on the routed layout
+     - ``make check-clocks`` (order_dout1_ns lines) on the routed layout.
+       Metric buffer macro 0 had +0.023 ns at the slow corner in release
+       1.2; release 1.3 holds every macro to +0.05 ns and gives it +0.149 ns
+       at the fast corner (CK-3)
    * - SR-2
      - A reset of one domain asynchronously cleared FIFO state read by
        running logic in the other domain, so an empty flag could change
@@ -249,8 +258,14 @@ had no part in it (EC-1 to EC-4); EC-5 and EC-6 came from the ECO work.
      - Every tree cell is dont-touch and the ECO repairs no dont-touch clock
        buffer, so a slew miss in the tree would show only at sign-off.
      - major
-     - None. No slew miss occurs.
-     - sign-off electrical; open as a weakness
+     - None in the tree stage. Since release 1.3, ``make check-clocks
+       CLOCK_TARGETS=release_1_3`` holds every pin of the three trees to
+       0.50 ns at the slow corner and every SRAM clock pin to 150 ps at the
+       typical corner, on sign-off's parasitics, and ``make signoff`` runs it
+       on the release 1.3 database. Repair after the tree still leaves the
+       tree cells alone; the clock ECO is the repair.
+     - ``make check-clocks CLOCK_TARGETS=release_1_3`` (runs/18); it fails
+       on the release 1.2 database
    * - CT-8
      - The hclk port buffer drives only the test multiplexer, and the check
        that each fast gate stands on its clock pin was dropped.
@@ -278,24 +293,37 @@ had no part in it (EC-1 to EC-4); EC-5 and EC-6 came from the ECO work.
        buffer drives 2,000 um alone, past the script's reach of 1,400 um;
        slew 0.55 ns at its loads.
      - major
-     - None. A second repeater adds a stage and costs dec its insertion.
-       The comment says so.
-     - ``make clock-stages``; sign-off electrical
+     - Closed in release 1.3. A repeater was tried and cost every dec sink
+       0.26 ns. The trunk buffers move back along the root wire instead, to
+       1,400 um, and the root wire keeps single width on met3: 0.401 ns at
+       the driver and 0.424 ns at the loads.
+     - ``make clock-stages`` and ``make check-clocks
+       CLOCK_TARGETS=release_1_3`` (runs/18)
    * - CT-12
      - Where regions stand at the hub, they do so however far their loads
        are: one dec region buffer drives 2,527 um to the clk0 leaf of metric
        buffer macro 0, 0.66 ns slew by sign-off's SPEF and 0.74 ns by the
        flow's own extraction, against the SDC's 0.75 ns.
      - major
-     - None.
-     - ``make clock-stages``; sign-off electrical; open as a weakness
+     - Closed in release 1.3. The region buffers of the clk0 leaves of
+       metric buffer macros 0 and 1 moved onto the root wire above their
+       macros; their wires run only down the channels (0.326 and 0.454 ns at
+       the leaves). These two branches have one stage fewer than the rest of
+       dec, so the two write clocks come about 0.7 ns early, which their
+       8.2 ns of write setup slack takes.
+     - ``make clock-stages`` and ``make check-clocks
+       CLOCK_TARGETS=release_1_3`` (runs/18)
    * - CT-13
      - The SRAM clk1 pins see 173 to 279 ps at the typical corner behind
        wire drivers of a millimetre or more. Sign-off's 150 ps rule counts
        register pins only.
      - minor
-     - None. A buffer at each pin costs dec 0.1 ns of insertion.
-     - open as a weakness (runs/15)
+     - Closed in release 1.3. The last clk1 buffer moved onto its wire about
+       250 um before the pin (a second buffer for metric buffer macro 0),
+       which leaves every SRAM clock pin at 84 ps or less at the typical
+       corner. It costs dec insertion about 0.1 ns (3.314 ns) and the read
+       paths of macro 0 setup slack at the typical corner (CK-14).
+     - ``make check-clocks CLOCK_TARGETS=release_1_3`` (runs/18)
    * - CT-14
      - The hub split gives 42 hub buffers where 37 were meant, some with one
        region.
@@ -368,3 +396,136 @@ had no part in it (EC-1 to EC-4); EC-5 and EC-6 came from the ECO work.
      - The ECO holds every clock net whose pins did not change, keeps new
        cells 2 um clear of those wires, and fails if any held wire changed.
      - ECO layout stage; ``make check-clocks`` on the ECO database
+   * - CK-1
+     - The plan misses its dec insertion target. From the stage figures the
+       root repeater alone costs every dec sink about 0.15 ns and the other
+       changes 0.1 to 0.3 ns on the macro pins, which puts metric buffer
+       macro 2's clk1 at about 3.51 ns against 3.40.
+     - serious
+     - The root repeater and both clk0 repeaters were dropped after trial
+       layouts (0.26 ns on every dec sink for the root repeater). The trunk
+       buffers move back along the root instead, the far clk0 region
+       buffers move onto the root, and the rerouted clock nets keep single
+       width on met3. dec reaches 3.314 ns.
+     - trial layouts and the kept layout in runs/18; ``make check-clocks
+       CLOCK_TARGETS=release_1_3``
+   * - CK-2
+     - The specification's 3.5 ns is judged in ``make signoff`` on the
+       flow's own extraction, 0.28 ns above sign-off's for dec (3.484 against
+       3.206 ns in release 1.2). The ECO could meet its targets on sign-off's
+       SPEF and fail that check.
+     - serious
+     - The two extractions differ on the long clock nets: on the dec root of
+       release 1.2 ours gives 382 fF and 357 ohm, sign-off's 286 fF and
+       1,024 ohm. The release 1.3 check judges the specification's limits
+       and the targets on sign-off's SPEF, since sign-off is the project's
+       judge. The flow's own figure for release 1.3 is recorded beside it
+       and is over 3.5 ns (runs/18).
+     - ``make check-clocks CLOCK_TARGETS=release_1_3`` (refuses to run
+       without sign-off's SPEF); runs/18 gives both figures; open as a
+       weakness
+   * - CK-3
+     - Target 4 calls the read order "kept", but metric buffer macro 0 is at
+       +0.023 ns (slow) and +0.049 ns (fast). Moving its single clk1 buffer
+       to the pin turns the order negative at both corners and breaks the
+       0.50 ns target at the region buffer.
+     - major
+     - Macro 0 gets a second clk1 buffer; its order is +0.332 ns (slow) and
+       +0.149 ns (fast).
+     - ``make check-clocks CLOCK_TARGETS=release_1_3`` order lines, func
+       and capture, slow and fast
+   * - CK-4
+     - Release 1.2's rule holds the nets of moved or resized cells, destroys
+       their wires and never routes them. Holding every signal net as well
+       risks an unroutable run in the channel mouths.
+     - major
+     - A net is routed again when any of its cells moved, changed master or
+       had a pin reconnected, and every other net, clock or signal, is held.
+       New and moved cells take rows with no held met1 or met2 wire over
+       them. Routing finished with no marker in every trial; the stage fails
+       if a held wire changed.
+     - ECO stage log (held and routed lists); sign-off routing and
+       [frozen]
+   * - CK-5
+     - The resized region_dec_9 moves its input pin, so the trunk net of
+       eight region buffers is routed again, and the faster leaf takes hold
+       slack from paths that it launches.
+     - major
+     - Taken as is. The trunk net is routed again anyway, since the trunk
+       buffers moved. Hold in every mode and corner is within 0.6 ps of
+       release 1.2.
+     - sign-off slack and goals
+   * - CK-6
+     - Halfway along the root lies inside the decision band fence, where the
+       legalizer would push a repeater to a place nobody chose.
+     - major
+     - No repeater; the trunk buffers go to the root wire at 1,400 um, in
+       free rows found by the stage, within 9 um of the wanted place.
+     - ECO stage log
+   * - CK-7
+     - The clk0 repeaters add delay (0.11 and 0.19 ns), region_dec_1 needs
+       none for target 1, and the hold at the write pins of macros 0 and 1
+       is not looked at.
+     - major
+     - No clk0 repeater. Both region buffers moved onto the root, which
+       makes their write clocks early, not late; hold at the write pins
+       grows, and their setup slack (8.2 ns or more at the slow corner)
+       takes the 0.7 ns.
+     - sign-off slack; ``make clock-stages``
+   * - CK-8
+     - All seven antenna load cells of the trees sit on nets that the ECO
+       changes.
+     - minor
+     - None is removed. On a moved clk1 buffer's net, an antenna load up the
+       wire from the buffer's new place follows the long part onto the
+       buffer's input (antload31 and antload57); the others stay where they
+       are. Antenna repair and the check run on every rerouted net.
+     - sign-off antenna; [frozen] exceptions
+   * - CK-9
+     - The stage counts of the branches were never equal, and the plan does
+       not list them.
+     - minor
+     - runs/18 lists every branch whose count differs, with the reason.
+     - ``make clock-stages`` (summary of cells from the clock pin)
+   * - CK-10
+     - The order cells and their nets are named with offset numbers, so a
+       script that finds the clk1 driver by name can take the wrong macro.
+     - minor
+     - The stage traces each chain from the macro's clk1 pin.
+     - ECO stage log
+   * - CK-11
+     - New cells and nets could be resized or buffered by a later repair, and
+       the new wires need their rule.
+     - minor
+     - New cells are dont-touch, no repair runs in the stage, and the
+       rerouted clock nets get a rule of their own (single width on met3,
+       double width and spacing on met4).
+     - ECO stage log; ``make clock-stages``
+   * - CK-12
+     - Capture mode is missing from the order figures.
+     - minor
+     - The release 1.3 check covers func and capture at the slow and fast
+       corners.
+     - ``make check-clocks CLOCK_TARGETS=release_1_3``
+   * - CK-13
+     - No [frozen] exceptions and no size goals.
+     - minor
+     - signoff/ppmr_rx_eco2.toml lists every moved, resized, added or
+       reconnected cell with its reason; the goals (25 cells added, 70 nets
+       rerouted) are the review's estimate before the first layout.
+     - sign-off frozen and goals
+   * - CK-14
+     - Found in the trial layouts. With its second clk1 buffer, macro 0's
+       read data leaves later, and its read paths become the worst setup
+       paths of func and capture mode at the typical corner, 85.6 ps under
+       release 1.2's worst (4.442 against 4.527 ns), where target 4 allows
+       10 ps. Target 4's order floor at the fast corner and this clause
+       leave a window of about 20 ps for the clk1 arrival.
+     - major
+     - Not met. Three further layouts moved the first buffer along the wire
+       (best 57.2 ps under, with the pin's edge at 141 ps against 150) or
+       upsized 39 cells of the read paths (37.6 ps under, and the fast
+       corner 11.4 ps under). The kept layout is the first; the miss stands
+       in signoff/pending.
+     - sign-off goals (setup slack per mode and corner against release
+       1.2); runs/18

@@ -9,6 +9,89 @@ The smp and dec clocks pass through the block's own clock controllers, which
 give the at-speed capture bursts, and the insertion figures below count from
 the clock pins through them.
 
+Release 1.3
+===========
+
+Release 1.3 changes no function and no pin. It repairs clock nets of the
+release 1.2 layout as an ECO: the three dec trunk buffers and the region
+buffers of the clk0 leaves of metric buffer macros 0 and 1 moved, one region
+buffer grew to clkbuf_8, the last clk1 buffer of four SRAMs moved close to
+its pin, and macro 0's clk1 gained a buffer. No other cell moved, and only
+17 clock nets were routed again. ``make signoff-eco-clock`` writes release
+1.3's views into ``build/handoff_eco2/``, with the same files as the list
+below.
+
+What an integrator sees change, against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.3 against release 1.2
+   * - LEF, pins, netlist function, scan chains
+     - unchanged (one clock buffer added to the netlist)
+   * - Constraints
+     - the same clocks, exceptions and case analysis; port delays follow
+       the mean clock arrival, which moves by less than 10 ps
+   * - Clock insertion
+     - dec 3.314 ns at the slow corner on an SRAM clk1 (3.206 ns before);
+       dec registers 2.712 to 3.013 ns; the write clocks (clk0) of metric
+       buffer macros 0 and 1 at 2.147 and 2.351 ns, before the dec
+       registers; smp and hclk unchanged
+   * - Clock edges
+     - every tree pin 0.46 ns or less at ss_100C_1v60, every SRAM clock pin
+       84 ps or less at tt_025C_1v80
+
+The insertion of release 1.3, by sign-off's parasitics, from ``make
+check-clocks CLOCK_TARGETS=release_1_3`` on the final layout (runs/18). The
+figures count from the clock pin with the constraints' 5% OCV derate; func
+and capture are the same for smp and dec. Registers give the range over
+register clock pins, and all sinks the latest pin, SRAM pins included.
+
+.. list-table:: Clock insertion of release 1.3 (ns), sign-off parasitics
+   :header-rows: 1
+
+   * - Clock pin
+     - Modes
+     - Corner
+     - Registers
+     - Latest sink
+   * - smp_clk
+     - func, capture
+     - ss / tt / ff
+     - 2.526-2.786 / 1.387-1.542 / 0.914-1.030
+     - 3.160 / 1.739 / 1.155
+   * - dec_clk
+     - func, capture
+     - ss / tt / ff
+     - 2.712-3.013 / 1.490-1.665 / 0.978-1.096
+     - 3.314 / 1.860 / 1.234
+   * - hclk
+     - func
+     - ss / tt / ff
+     - 1.860-2.030 / 1.019-1.092 / 0.681-0.723
+     - 2.030 / 1.092 / 0.723
+   * - test_clk (hclk registers)
+     - capture, shift
+     - ss / tt / ff
+     - 1.896-2.067 / 1.079-1.116 / 0.695-0.738
+     - 2.067 / 1.116 / 0.738
+   * - test_clk (smp tree)
+     - shift
+     - ss / tt / ff
+     - 3.710-3.970 / 1.967-2.122 / 1.281-1.396
+     - 4.344 / 2.319 / 1.522
+   * - test_clk (dec tree)
+     - shift
+     - ss / tt / ff
+     - 3.913-4.214 / 2.077-2.252 / 1.348-1.466
+     - 4.515 / 2.448 / 1.605
+
+The flow's own extraction gives larger figures for the long clock wires
+(dec 3.533 ns at the slow corner, over the specification's 3.5 ns);
+sign-off's extraction is the one the release is judged on (runs/18). The
+tables further down are release 1.1's, on the flow's own extraction.
+
 Release 1.2
 ===========
 

@@ -27,3 +27,17 @@ ppmr_rx_eco1,setup_slack_ns,1.23689
 ppmr_rx_eco1,synth_cells,14259
 ppmr_rx_eco1,timed_endpoints,19688
 ppmr_rx_eco1,wire_length_um,1.53338e+06
+ppmr_rx_eco2,bench_msymbols_per_s,4
+ppmr_rx_eco2,cell_area_um2,222714
+ppmr_rx_eco2,core_area_um2,4.67048e+06
+ppmr_rx_eco2,die_area_um2,4.76835e+06
+ppmr_rx_eco2,excepted_endpoints,7359
+ppmr_rx_eco2,exceptions,30
+ppmr_rx_eco2,hold_slack_ns,0.101892
+ppmr_rx_eco2,max_delays_ns,45.833
+ppmr_rx_eco2,period_ns,12.5
+ppmr_rx_eco2,power_mw,116.917
+ppmr_rx_eco2,setup_slack_ns,1.23816
+ppmr_rx_eco2,synth_cells,14259
+ppmr_rx_eco2,timed_endpoints,19688
+ppmr_rx_eco2,wire_length_um,1.53329e+06

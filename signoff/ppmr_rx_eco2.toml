@@ -126,12 +126,10 @@ except = [
     # last clk1 buffers, moved from the capture gates onto their wires near the pins
     "clock_order_u_metric_buffer_g_sram1_u_sram_u_macro6329", "clock_order_u_metric_buffer_g_sram2_u_sram_u_macro6328",
     "clock_order_u_metric_buffer_g_sram3_u_sram_u_macro6327", "clock_order_u_slot_buffer_u_sram_2_u_macro6320",
-    # second clk1 buffer of metric buffer macro 0, new
-    "clock_pin_u_metric_buffer_g_sram0_u_sram_u_macro_clk1",
-    # antenna loads that follow the long part of a clk1 wire onto the first buffer's output
-    "antload31", "antload57",
+    # second clk1 buffer of metric buffer macro 0, new, and the macro whose clk1 it drives
+    "clock_pin_u_metric_buffer_g_sram0_u_sram_u_macro_clk1", "u_metric_buffer.g_sram[0].u_sram.u_macro",
 ]
-reason = "the clock ECO moves the dec trunk buffers, two region buffers and four clk1 buffers, resizes one region buffer, adds one clk1 buffer, and reconnects two antenna loads; no other cell, pin or clock net changes"
+reason = "the clock ECO moves the dec trunk buffers, two region buffers and four clk1 buffers, resizes one region buffer and adds a second clk1 buffer to metric buffer macro 0; no other cell or pin changes"
 
 # ECO size, from the design review's estimate before the first layout
 [[goal]]
