@@ -200,7 +200,7 @@ include flow/handoff.mk
 include eco/eco.mk
 include eco/clock.mk
 # proof that the FIFO write pointer's reset changes no port
-include tests/fifo_reset/fifo_reset.mk
+include tools/fifo_reset.mk
 
 # Continuous integration, the README's test command: the function checks with
 # mutants and coverage, of release 1.1 and of the release 1.2 patched copy,
