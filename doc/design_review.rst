@@ -309,8 +309,9 @@ where the rows say so.
        metric buffer macros 0 and 1 moved onto the root wire above their
        macros; their wires run only down the channels (0.326 and 0.454 ns at
        the leaves). These two branches have one stage fewer than the rest of
-       dec, so the two write clocks come about 0.7 ns early, which their
-       8.2 ns of write setup slack takes.
+       dec, so the two write clocks come 0.36 to 0.57 ns before the
+       earliest dec register; their write paths keep 7.2 ns or more of
+       setup slack.
      - ``make clock-stages`` and ``make check-clocks
        CLOCK_TARGETS=release_1_3`` (runs/18)
    * - CT-13
@@ -469,8 +470,8 @@ where the rows say so.
      - major
      - No clk0 repeater. Both region buffers moved onto the root, which
        makes their write clocks early, not late; hold at the write pins
-       grows, and their setup slack (8.2 ns or more at the slow corner)
-       takes the 0.7 ns.
+       grows, and their setup slack (7.2 ns or more at the slow corner in
+       release 1.3) takes the earlier clock.
      - sign-off slack; ``make clock-stages``
    * - CK-8
      - All seven antenna load cells of the trees sit on nets that the ECO

@@ -642,8 +642,9 @@ dec sink, so the ECO keeps the stage counts and moves cells instead:
    above their macros and take the root as input. Their wires then run only
    down the channels to the clk0 leaves, 1,400 and 1,650 um. These two
    branches have one stage fewer than the rest of dec, so the write clocks
-   of macros 0 and 1 come about 0.7 ns before the dec registers; the write
-   paths of these macros have 8.2 ns of setup slack at the slow corner.
+   of macros 0 and 1 come 0.4 to 0.6 ns before the earliest dec register;
+   the write paths of these macros have 8.2 ns or more of setup slack at
+   the slow corner in release 1.2.
 #. ``clock_region_dec_9`` goes from clkbuf_4 to clkbuf_8.
 #. The last clk1 buffer of metric buffer macros 1 to 3 and slot buffer
    macro 2 moves from the capture gates onto its own wire, about 250 um

@@ -181,3 +181,13 @@ Overflow is global routing's, DRC the router's markers and the kit deck's.
      - 0
      - 0
      - 71 cells added, 30 removed, none moved; insertion 3.29 and 3.48 ns
+   * - 18 release 1.3, clock electrical margins as an ECO
+     - 009b895
+     - sign-off of the three releases, GDS, hand-off
+     - +1.238 (sign-off)
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 1 cell added, 10 moved, 1 resized; dec insertion 3.314 ns (sign-off
+       extraction); tt setup 85.6 ps under release 1.2 (open)
