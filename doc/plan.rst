@@ -675,3 +675,123 @@ fast corner is about 20 ps wide, under the spread between layout trials
 ``make clock-stages`` reports each clock net's coupling capacitance as a
 share of its total from the sign-off SPEF. No crosstalk delay analysis is
 made.
+
+Release 1.4: SRAM clock gating
+------------------------------
+
+Release 1.4 changes no function. The SRAM view charges 13.8 pJ at each edge
+of each clock pin whether the port is selected or not, so the fourteen SRAM
+clock pins take 29.8 mW of release 1.3's 116.9 mW on the workload, while
+each metric buffer port is selected in 5.2% of dec cycles and the slot
+buffer's read port in 4.8% of smp cycles (``flow/power_groups.py`` on
+release 1.3's sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.3, mW
+     - Release 1.4 estimate, mW
+   * - SRAM clock pins
+     - 29.82
+     - 6.30
+   * - SRAM other pins and leakage
+     - 0.14
+     - 0.14
+   * - SRAM stated power (9.0 mW a macro, fixed)
+     - 63.00
+     - 63.00
+   * - clock tree cells and wires
+     - 8.97
+     - 8.80
+   * - registers
+     - 7.06
+     - 7.06
+   * - other logic
+     - 7.92
+     - 7.92
+   * - total
+     - 116.92
+     - 93.2
+
+The estimate takes each pin's edges as its port's select rate (metric
+buffer ports 0.052, slot buffer write ports 0.774, slot buffer read ports
+0.048), drops the fourteen last clock buffers and their output wires, and
+adds fourteen clock gates at about 3 uW each, as the design's other gates
+draw. The target of 99.0 mW leaves about 6 mW of margin.
+
+The RTL change is ``eco/power/sram_clock_gate.patch``, applied after
+release 1.2's patches. In ``ppmr_sram`` each port's clock passes through the
+project's clock gate (``ppmr_clock_gate``, a sdlclkp_4), enabled by the
+port's select (``~p0_select_n``, ``~p1_select_n``) with ``scan_en`` on its
+test enable, as on every other gate. The select is already held off in scan
+shift, and ``scan_en`` passes the clock there, so shift sees the macros as
+before. In func and capture mode a macro sees a rising edge only in a cycle
+in which it samples a low chip select. Read data leaves the macro after the
+falling edge of the read cycle and is captured at the next rising edge, as
+before; with no access in that cycle the macro sees no edge and its output
+simply holds.
+
+The ECO stage (``flow/eco_power.tcl``, output ``11_eco_power``) works on the
+routed release 1.3 database:
+
+#. The last clock buffer before each SRAM clock pin drives that pin alone
+   (and two antenna loads on one net): a clkbuf_8 leaf for each clk0 and a
+   clkbuf_16 or clkbuf_4 for each clk1. It is replaced by a sdlclkp_4 named
+   as synthesis names the gate of the patched RTL
+   (``u_metric_buffer.g_sram[0].u_sram.u_p1_gate.u_cell`` and so on), so each
+   branch keeps its domain's stage count. The gate takes the buffer's input
+   net and drives its output net.
+#. The gate stands next to its pin, in a free row outside the macro's halo.
+   A sdlclkp_4 drives about like a clkbuf_4: at 30 fF and the slow corner it
+   is 0.13 to 0.15 ns slower than a clkbuf_16, and at 60 fF 0.19 to
+   0.21 ns. With 95 to 263 um of wire after them, the clk1 buffers' places
+   would put the dec clk1 pins over the 3.40 ns insertion target, so the
+   wire moves in front of the gate, where the previous clkbuf_16 drives it,
+   and the gate drives only the few microns to the pin.
+#. The antenna load cells on the nets the ECO routes again (seven, on the
+   clk1 and region nets of the metric buffer macros) go. They add gate area
+   to the old wires, the new wires get antenna repair of their own, and on
+   the gates' input nets they would only slow the branch.
+#. The enable is the port's chip select inverted: an inv_2 next to the gate
+   takes the macro's csb net, whose pin is within 30 um of the clock pin.
+#. The test enables come from ``scan_en`` through a buf_8 shared by the
+   gates within 800 um of each other (seven in all), whose input joins the
+   nearest ``scan_en`` net driven by a cell of drive 8 or more. The scan
+   flops near the macros are few, and the first layout, which joined each
+   gate to the nearest ``scan_en`` net, left 48 pins over the 0.75 ns slew
+   limit at the slow corner.
+#. Every other cell stays where it is. Every net whose pins did not change,
+   clock or signal, is held while the router runs, and the stage fails if a
+   held wire moves. Antenna repair and fill follow; hold repair runs only
+   where a path fails.
+
+The reviewed plan added 28 cells and removed 14 (gates and inverters,
+buffers), before antenna diodes (about one in three new nets, as in
+releases 1.2 and 1.3) and any hold buffers. It routed again the 14 input
+and 14 output nets of the gates, 14 enable nets, up to 13 chip select nets
+and a few ``scan_en`` nets, about 60 in all. The sign-off configuration's
+goals, set then, are 50 cells added and 80 nets rerouted.
+
+Each gate adds its latch delay and the difference in drive to its branch:
+about +0.05 to +0.13 ns at the slow corner on each SRAM clock pin. The read
+paths lose as much setup slack at every corner, since the macro's clock is
+timed with the corner's cells, and the read order of review SR-1 rises by
+as much. At the slow corner the read paths are not the worst ones. The enable must settle before the gate's clock pin
+rises, which comes the gate's delay earlier than the macro's, so its setup
+is that of the chip select less about 0.4 ns plus the inverter.
+``make check-clocks CLOCK_TARGETS=release_1_4`` takes release 1.3's
+thresholds, holds smp to 3.40 ns as well, and fails when an SRAM clock pin
+is not driven by a gate of its own. ``make check-sram-gating`` compares each
+pin's edges with its port's selects, edge by edge, in netlist runs of the
+workload (func), of a capture burst and of scan shift.
+
+A gated port's clock stops low after each access. The kit's SRAM views
+place the access in the low phase and say nothing of a low phase held for
+many cycles, so the design rests on the model's behaviour there: the macro
+keeps its output and its word lines do no harm. One case comes near the
+macro's same-word rule. When a symbol's pulse is in slot 15, the slot
+buffer's write port stops in the low phase of the slot 15 write, and the
+read port reads that word three cycles later. The metric buffer does the
+same with the last word of a frame at the end of traffic. Both are listed
+as assumptions (review PG-4).
