@@ -150,10 +150,11 @@ if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
     }
     set spef $scratch/${mode}_$corner_name.spef
     file mkdir $scratch
+    source flow/extraction.tcl
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules
     write_spef $spef
-    set parasitics "extract_parasitics with [file tail $rules]"
+    set parasitics "extract_parasitics with [file tail $rules] and the kit's cut resistances"
 }
 read_spef $spef
 

@@ -18,7 +18,7 @@ HANDOFF_TOLERANCE ?= 0.05
 # loaded nets that may lack parasitics
 HANDOFF_UNANNOTATED ?= 0
 HANDOFF_SRAM_LIB := $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
-HANDOFF_SCRIPTS := flow/handoff_gds.py flow/handoff.tcl flow/handoff_chains.tcl flow/handoff_sdc.tcl flow/settings.tcl \
+HANDOFF_SCRIPTS := flow/handoff_gds.py flow/handoff.tcl flow/extraction.tcl flow/handoff_chains.tcl flow/handoff_sdc.tcl flow/settings.tcl \
 	$(wildcard tests/handoff/*.py tests/handoff/*.tcl) tests/handoff/unconstrained.txt
 
 # Every view is written in a session of its own, and each corner too: with

@@ -61,6 +61,7 @@ if {$view eq "lib" && [info exists ::env(HANDOFF_SPEF)]} {
 
 switch $view {
     spef {
+        source flow/extraction.tcl
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $rules
         write_spef $spef
