@@ -170,9 +170,9 @@ early: $(PNR_DIR)/4_place.odb
 
 # The whole sign-off, then the project's own checks of what it does not
 # measure and the hand-off views with their read-backs, for release 1.1 and
-# then for the release 1.2 ECO; every one runs, and the target fails if any
-# of them failed. SIGNOFF_ARGS=--record writes the run's figures to
-# runs/signoff.csv.
+# then for the ECOs of releases 1.2, 1.3 and 1.4; every one runs, and the
+# target fails if any of them failed. SIGNOFF_ARGS=--record writes the run's
+# figures to runs/signoff.csv.
 signoff: $(PNR_DIR)/8_eco.gds
 	status=0; \
 	signoff run signoff/ppmr_rx.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -183,6 +183,7 @@ signoff: $(PNR_DIR)/8_eco.gds
 	$(MAKE) check-fifo-reset || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) signoff-eco-clock || status=1; \
+	$(MAKE) signoff-eco-power || status=1; \
 	exit $$status
 
 clean-pnr:
@@ -196,14 +197,17 @@ include flow/clocks.mk
 include tools/equiv.mk
 include flow/handoff.mk
 
-# release 1.2 ECO
+# releases 1.2 to 1.4, ECOs on the routed database
 include eco/eco.mk
 include eco/clock.mk
+include eco/power.mk
+include tests/sram_gating.mk
 # proof that the FIFO write pointer's reset changes no port
 include tools/fifo_reset.mk
 
 # Continuous integration, the README's test command: the function checks with
-# mutants and coverage, of release 1.1 and of the release 1.2 patched copy,
+# mutants and coverage, of release 1.1 and of the release 1.2 and 1.4 patched
+# copies, the SRAM gating count on release 1.4's synthesized netlist,
 # the flow through placement with its checks, the equivalence of the placed
 # netlist with the RTL and the early sign-off run.
 CI_DIR := build/ci
@@ -213,6 +217,10 @@ ci:
 	$(MAKE) eco-src
 	$(MAKE) check-fifo-reset
 	signoff run signoff/ppmr_rx_eco1.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/eco_function -j $(THREADS)
+	$(MAKE) eco-power-syn
+	signoff run signoff/ppmr_rx_eco3.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/power_function -j $(THREADS)
+	$(MAKE) check-sram-gating NETLIST=$(POWER_ECO_DIR)/syn/ppmr_rx.v GATING_DIR=$(CI_DIR)/gating
+	$(MAKE) check-sram-gating-faults GATING_DIR=$(CI_DIR)/gating
 	$(MAKE) ci-place
 	$(MAKE) equiv
 	signoff run signoff/ppmr_rx.toml --early $(PNR_DIR)/4_place.def --out $(CI_DIR)/early -j $(THREADS)

@@ -22,6 +22,7 @@ if {![at_corner ORDER_MARGIN_CORNERS]} {
     set order_margin 0.0
 }
 set dec_insertion [expr {[at_corner DEC_INSERTION_CORNERS] ? [target DEC_INSERTION_NS $domain_insertion] : $domain_insertion}]
+set smp_insertion [expr {[at_corner SMP_INSERTION_CORNERS] ? [target SMP_INSERTION_NS $domain_insertion] : $domain_insertion}]
 
 # release figures, as mode corner clock value
 proc reference {name} {
@@ -232,7 +233,7 @@ proc spread {pins} {
 # targets of each mode: clock, skew limit, insertion limit
 switch $mode {
     func {
-        set checked [list smp_clk_gen $fast_skew $domain_insertion dec_clk_gen $fast_skew $dec_insertion hclk $slow_skew $hclk_insertion]
+        set checked [list smp_clk_gen $fast_skew $smp_insertion dec_clk_gen $fast_skew $dec_insertion hclk $slow_skew $hclk_insertion]
         set expected {smp_clk smp_clk_gen dec_clk dec_clk_gen hclk test_clk}
     }
     capture {
@@ -583,6 +584,39 @@ if {$mode eq "func" && [info exists ::env(SRAM_TRANSITION_NS)] && [at_corner SRA
             item [expr {$figure <= $limit ? "PASS" : "FAIL"}] $what $figure $limit \
                 [format "net %s, driver %s, %d loads" [get_full_name $net] [expr {$driver eq "" ? "none" : [join $driver ,]}] \
                     [expr {[llength [get_pins -quiet -of_objects $net]] - [llength $driver]}]]
+        }
+    }
+}
+
+# Each SRAM clock pin must hang on a clock gate of its own.
+if {$mode eq "func" && [info exists ::env(SRAM_GATED)] && $::env(SRAM_GATED)} {
+    set macros [lsort [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[[$inst getMaster] getName] eq $sram ? $inst : [continue]}
+    }]]
+    if {[llength $macros] == 0} {
+        item FAIL {gating macros} 0 "" "no $sram instance"
+    }
+    foreach macro $macros {
+        foreach port {0 1} {
+            set what [list [string map {\\ {}} [$macro getName]] clk${port}_gate]
+            set net [[$macro findITerm clk$port] getNet]
+            set driver ""
+            foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq ""} {
+                item FAIL $what - "" "clk$port has no driver"
+                continue
+            }
+            set cell [[[$driver getInst] getMaster] getName]
+            set loads [llength [lmap iterm [$net getITerms] {
+                expr {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+            }]]
+            set gated [expr {[regexp {__s?dlclkp_} $cell] && [[$driver getMTerm] getName] eq "GCLK"}]
+            item [expr {$gated && $loads == 1 ? "PASS" : "FAIL"}] $what $loads "" \
+                [format "driver %s (%s), %d loads" [string map {\\ {}} [[$driver getInst] getName]] $cell $loads]
         }
     }
 }

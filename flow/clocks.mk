@@ -46,8 +46,37 @@ CLOCK_TARGET_ENV = SPEF_REQUIRED=1 \
   INSERTION_REFERENCE="$(strip $(RELEASE_1_2_INSERTION))" INSERTION_GROWTH_NS=0.000 \
   SKEW_REFERENCE="$(strip $(RELEASE_1_2_SKEW))" SKEW_GROWTH_NS=0.020 \
   ORDER_MARGIN_NS=0.05 ORDER_MARGIN_CORNERS="slow fast"
+
+# Release 1.4, SRAM clock gating: release 1.3's thresholds against release
+# 1.3's figures (runs/18), smp held to 3.40 ns as well, and every SRAM clock
+# pin driven by a clock gate.
+else ifeq ($(CLOCK_TARGETS),release_1_4)
+CHECK_CLOCK_CORNERS = $(filter-out typical,$(CLOCK_CORNERS)) typical
+
+RELEASE_1_3_INSERTION = \
+  func slow hclk 2.030
+RELEASE_1_3_SKEW = \
+  func slow smp_clk_gen 0.260 func slow dec_clk_gen 0.301 func slow hclk 0.171 \
+  func fast smp_clk_gen 0.116 func fast dec_clk_gen 0.118 func fast hclk 0.042 \
+  func typical smp_clk_gen 0.155 func typical dec_clk_gen 0.176 func typical hclk 0.073 \
+  capture slow smp_clk_gen 0.260 capture slow dec_clk_gen 0.301 capture slow test_clk 0.171 \
+  capture fast smp_clk_gen 0.116 capture fast dec_clk_gen 0.118 capture fast test_clk 0.042 \
+  capture typical smp_clk_gen 0.155 capture typical dec_clk_gen 0.176 capture typical test_clk 0.073 \
+  shift slow smp_clk_gen 0.260 shift slow dec_clk_gen 0.301 shift slow test_clk 0.171 \
+  shift fast smp_clk_gen 0.116 shift fast dec_clk_gen 0.118 shift fast test_clk 0.042 \
+  shift typical smp_clk_gen 0.155 shift typical dec_clk_gen 0.176 shift typical test_clk 0.073
+
+CLOCK_TARGET_ENV = SPEF_REQUIRED=1 \
+  CLOCK_TRANSITION_NS=0.50 CLOCK_TRANSITION_CORNERS=slow \
+  SRAM_TRANSITION_NS=0.150 SRAM_TRANSITION_CORNERS=typical \
+  DEC_INSERTION_NS=3.40 DEC_INSERTION_CORNERS=slow \
+  SMP_INSERTION_NS=3.40 SMP_INSERTION_CORNERS=slow \
+  INSERTION_REFERENCE="$(strip $(RELEASE_1_3_INSERTION))" INSERTION_GROWTH_NS=0.000 \
+  SKEW_REFERENCE="$(strip $(RELEASE_1_3_SKEW))" SKEW_GROWTH_NS=0.020 \
+  ORDER_MARGIN_NS=0.05 ORDER_MARGIN_CORNERS="slow fast" \
+  SRAM_GATED=1
 else ifneq ($(CLOCK_TARGETS),specification)
-CLOCK_TARGET_ERROR = no clock target set $(CLOCK_TARGETS) (specification or release_1_3)
+CLOCK_TARGET_ERROR = no clock target set $(CLOCK_TARGETS) (specification, release_1_3 or release_1_4)
 endif
 
 .PHONY: check-clocks

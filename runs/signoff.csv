@@ -41,3 +41,17 @@ ppmr_rx_eco2,setup_slack_ns,1.23816
 ppmr_rx_eco2,synth_cells,14259
 ppmr_rx_eco2,timed_endpoints,19688
 ppmr_rx_eco2,wire_length_um,1.53329e+06
+ppmr_rx_eco3,bench_msymbols_per_s,4
+ppmr_rx_eco3,cell_area_um2,222934
+ppmr_rx_eco3,core_area_um2,4.67048e+06
+ppmr_rx_eco3,die_area_um2,4.76835e+06
+ppmr_rx_eco3,excepted_endpoints,7163
+ppmr_rx_eco3,exceptions,30
+ppmr_rx_eco3,hold_slack_ns,0.102843
+ppmr_rx_eco3,max_delays_ns,45.833
+ppmr_rx_eco3,period_ns,12.5
+ppmr_rx_eco3,power_mw,93.2779
+ppmr_rx_eco3,setup_slack_ns,1.23799
+ppmr_rx_eco3,synth_cells,14217
+ppmr_rx_eco3,timed_endpoints,19391
+ppmr_rx_eco3,wire_length_um,1.54124e+06

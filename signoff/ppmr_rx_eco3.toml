@@ -1,0 +1,188 @@
+include = "signoff/ppmr_rx.limits.toml"
+# Release 1.4: SRAM port clocks gated to their access cycles, an ECO on the
+# routed release 1.3 database. The design and netlist are the gated copy of
+# release 1.2's patched sources; its bench is release 1.2's, unchanged.
+patience = 8
+design = "build/eco_power/src/design.json"
+
+[vars]
+pnr = "build/pnr"
+
+[files]
+synth = "build/eco_power/syn/ppmr_rx.v"
+def = "$pnr/11_eco_power.def"
+gds = "$pnr/11_eco_power.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ppmr_rx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ppmr_rx_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ppmr_rx_capture.sdc"]
+
+# The layout is made with a copy of the kit's LEF that gives each input a gate
+# area, so that antenna repair protects the macro pins.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the typical-only SRAM view limits these pins to 0.04 ns of slew, which no cell of the library meets, so they are held to the design's limit"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["u_smp_ctrl.u_test_latch", "u_dec_ctrl.u_test_latch"]
+reason = "each clock controller opens its test_clk gate through a latch that test_mode low clears"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[16]", "hrdata[17]", "hrdata[18]", "hrdata[19]", "hrdata[21]", "hrdata[23]", "hrdata[24]", "hrdata[25]", "hrdata[26]", "hrdata[27]", "hrdata[29]", "hrdata[31]"]
+reason = "read data bits above the widest register read as zero, and only the block identifier sets the others"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "AHB-Lite bits that no register uses: SEQ is taken like NONSEQ, and every register fits in the lower half word"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the scan_out gates are added by the layout flow after synthesis"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["smp_rst_n", "dec_rst_n"]
+modes = ["func"]
+reason = "domain resets from outside pins, asserted at any time and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["smp_rst_n", "dec_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the reset synchronizers pass the pins straight through, so the tester sets the domain resets directly"
+
+# FIFO between smp and dec
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per push or pop"
+
+# configuration and status handshakes between hclk and smp
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_request", "u_regs.config_ack", "u_regs.status_request", "u_regs.status_ack"]
+reason = "request and acknowledge levels of the configuration and status handshakes, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_*"]
+reason = "the configuration set is held in hclk until acknowledged and captured in smp on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot_*"]
+reason = "the status snapshot is held in smp until acknowledged and captured in hclk on the synchronized request"
+
+# The release of the smp reset asks hclk to send the configuration again.
+[[crossing]]
+scheme = "reset"
+from = ["u_smp_reset_sync.stage_2"]
+reason = "the synchronized smp reset enters hclk through a synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].record"]
+reason = "FIFO records, read in dec only behind the synchronized write pointer"
+
+# capture pulse counts into the controllers
+[[crossing]]
+scheme = "static"
+from = ["u_regs.burst"]
+reason = "the pulse counts change only by a register write or by scan shift, while the capture sequencers are held cleared"
+
+[power]
+mode = "func"
+
+# The ECO starts from the routed release 1.3 database.
+[frozen]
+start = "build/pnr/10_eco_clock.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    # last clock buffers before the SRAM clock pins, replaced by the gates
+    "clock_leaf_u_metric_buffer_g_sram0_u_sram_u_macro_clk0", "clock_leaf_u_metric_buffer_g_sram1_u_sram_u_macro_clk0",
+    "clock_leaf_u_metric_buffer_g_sram2_u_sram_u_macro_clk0", "clock_leaf_u_metric_buffer_g_sram3_u_sram_u_macro_clk0",
+    "clock_leaf_u_slot_buffer_u_sram_0_u_macro_clk0", "clock_leaf_u_slot_buffer_u_sram_1_u_macro_clk0",
+    "clock_leaf_u_slot_buffer_u_sram_2_u_macro_clk0",
+    "clock_pin_u_metric_buffer_g_sram0_u_sram_u_macro_clk1", "clock_order_u_metric_buffer_g_sram1_u_sram_u_macro6329",
+    "clock_order_u_metric_buffer_g_sram2_u_sram_u_macro6328", "clock_order_u_metric_buffer_g_sram3_u_sram_u_macro6327",
+    "clock_order_u_slot_buffer_u_sram_0_u_macro6326", "clock_order_u_slot_buffer_u_sram_1_u_macro6323",
+    "clock_order_u_slot_buffer_u_sram_2_u_macro6320",
+    # antenna load cells on the rerouted branch nets, removed
+    "antload10", "antload24", "antload31", "antload44", "antload45", "antload57", "antload86",
+    # the port clock gates, new, and the macros they clock
+    "u_metric_buffer.g_sram[0].u_sram.u_p0_gate.u_cell", "u_metric_buffer.g_sram[0].u_sram.u_p1_gate.u_cell", "u_metric_buffer.g_sram[1].u_sram.u_p0_gate.u_cell", "u_metric_buffer.g_sram[1].u_sram.u_p1_gate.u_cell", "u_metric_buffer.g_sram[2].u_sram.u_p0_gate.u_cell", "u_metric_buffer.g_sram[2].u_sram.u_p1_gate.u_cell", "u_metric_buffer.g_sram[3].u_sram.u_p0_gate.u_cell", "u_metric_buffer.g_sram[3].u_sram.u_p1_gate.u_cell",
+    "u_slot_buffer.u_sram_0.u_p0_gate.u_cell", "u_slot_buffer.u_sram_0.u_p1_gate.u_cell", "u_slot_buffer.u_sram_1.u_p0_gate.u_cell", "u_slot_buffer.u_sram_1.u_p1_gate.u_cell", "u_slot_buffer.u_sram_2.u_p0_gate.u_cell", "u_slot_buffer.u_sram_2.u_p1_gate.u_cell",
+    "u_metric_buffer.g_sram[0].u_sram.u_macro", "u_metric_buffer.g_sram[1].u_sram.u_macro", "u_metric_buffer.g_sram[2].u_sram.u_macro", "u_metric_buffer.g_sram[3].u_sram.u_macro", "u_slot_buffer.u_sram_0.u_macro", "u_slot_buffer.u_sram_1.u_macro", "u_slot_buffer.u_sram_2.u_macro",
+]
+reason = "the power ECO replaces the last clock buffer before each of the fourteen SRAM clock pins by a clock gate, with an enable inverter and shared scan_en buffers, and removes the antenna load cells of the rerouted branch nets; no other cell or pin changes"
+
+# ECO size, from the design review's estimate before the first layout
+[[goal]]
+figure = "cells_added"
+max = 50
+
+[[goal]]
+figure = "nets_rerouted"
+max = 80
+
+# power on the workload, 15% under release 1.3's 116.9 mW
+[[goal]]
+figure = "power_mw"
+max = 99.0
+
+# Worst setup at the slow corner and worst hold at the slow and fast corners,
+# each at most 10 ps under release 1.3's sign-off (runs/18)
+[[goal]]
+figure = "hold_slack_capture_ff_n40C_1v95_ns"
+min = 0.0918
+
+[[goal]]
+figure = "hold_slack_capture_ss_100C_1v60_ns"
+min = 0.2267
+
+[[goal]]
+figure = "hold_slack_func_ff_n40C_1v95_ns"
+min = 0.0918
+
+[[goal]]
+figure = "hold_slack_func_ss_100C_1v60_ns"
+min = 0.2509
+
+[[goal]]
+figure = "hold_slack_shift_ff_n40C_1v95_ns"
+min = 0.0928
+
+[[goal]]
+figure = "hold_slack_shift_ss_100C_1v60_ns"
+min = 0.2267
+
+[[goal]]
+figure = "setup_slack_capture_ss_100C_1v60_ns"
+min = 1.2281
+
+[[goal]]
+figure = "setup_slack_func_ss_100C_1v60_ns"
+min = 1.2281
+
+[[goal]]
+figure = "setup_slack_shift_ss_100C_1v60_ns"
+min = 11.2135
