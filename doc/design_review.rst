@@ -20,7 +20,10 @@ requirements, :doc:`plan`, the clock stage report of release 1.2 and rows
 SR-1, CT-7 and CT-11 to CT-13, before any layout was made (CK-1 to CK-13).
 The plan that was reviewed placed repeaters on the dec root and on both far
 clk0 region nets and put the clk1 buffers at the pins; the kept ECO differs
-where the rows say so.
+where the rows say so. The plan of release 1.4's SRAM clock gating was read
+the same way, against the requirements, :doc:`plan`, :doc:`clock_controllers`,
+the SRAM wrapper, the kit's SRAM and clock gate models and rows SR-1, CT and
+CK, before any layout was made (PG-1 to PG-12).
 
 .. list-table::
    :header-rows: 1
@@ -530,3 +533,118 @@ where the rows say so.
        in signoff/pending.
      - sign-off goals (setup slack per mode and corner against release
        1.2); runs/18
+   * - PG-1
+     - The plan's own figures miss the dec insertion target. dec reaches
+       3.314 ns on metric buffer macro 1's clk1 in release 1.3, and a gate
+       in place of each last clk1 buffer adds 0.05 to 0.10 ns by the plan's
+       figures, which are also low: the slow Liberty gives a sdlclkp_4 0.13
+       to 0.15 ns more than a clkbuf_16 at 30 fF.
+     - serious
+     - Each pin's arrival was measured on the first layout (runs/19). Macros
+       1 and 2 came to 3.403 and 3.407 ns. The antenna load cells on the
+       rerouted clk1 and region nets, which the new wires no longer need,
+       were removed, which brought the latest dec pin to 3.386 ns. The
+       target stays at 3.40 ns.
+     - ``make check-clocks CLOCK_TARGETS=release_1_4``; runs/19 (layouts)
+   * - PG-2
+     - Release 1.3's thresholds hold smp to no growth over 3.160 ns, and
+       smp's latest sink (slot buffer macro 0's clk1) gets a gate.
+     - moderate
+     - The release 1.4 configuration holds smp and dec to 3.40 ns at the
+       slow corner, as the release's targets state, and hclk to no growth.
+     - ``make check-clocks CLOCK_TARGETS=release_1_4``
+   * - PG-3
+     - No setup goal for release 1.4, and the plan said the read paths keep
+       their slack at the slow corner, which is wrong: the macro's clock is
+       timed with the slow cells, and macro 0's slowest read path loses
+       about 0.12 ns there.
+     - moderate
+     - The configuration has setup goals at ss and hold goals at ss and ff
+       against release 1.3, as the targets state, and the sentence is
+       corrected. Setup at tt and ff is reported beside release 1.3's.
+     - sign-off slack and goals of ``signoff/ppmr_rx_eco3.toml``
+   * - PG-4
+     - A gated port's clock stops low after each access, the phase in which
+       the kit's views place the access, and none of them says what a long
+       low phase does. With a pulse in slot 15 the slot buffer's write port
+       stops after the slot 15 write and the read port reads that word
+       three cycles later; the metric buffer does the same with a frame's
+       last word at the end of traffic.
+     - moderate
+     - Kept as planned and written down in :doc:`plan` as an assumption
+       resting on the model (the macro holds its output, and a held word
+       line does no harm). The alternative, a deselected edge after every
+       access, breaks the release's gating target, which allows edges only
+       in selected cycles. Listed in the README.
+     - ``make check-sram-gating`` (edges and selects per cycle); not
+       covered in silicon terms
+   * - PG-5
+     - The ECO routes again two dec region nets that also carry register
+       branches, so dec register clocks can move.
+     - moderate
+     - Not held: the gates' input nets change pins. The skew and hold
+       growth are measured: dec register skew 0.303 ns against 0.301 ns at
+       the slow corner, and hold within the goals.
+     - ``make check-clocks CLOCK_TARGETS=release_1_4`` (skew_growth);
+       sign-off hold goals
+   * - PG-6
+     - The plan does not say what proves the ECO, and the cone tool of
+       release 1.2 reads a clock gate as a register and drops clock pins.
+     - minor
+     - The stage does not use the cone tool. It finds each gate's branch
+       from the macro's clock pin and takes the enable from the same
+       macro's chip select. Sign-off's equivalence of the final netlist
+       with the synthesized patched RTL, and of that with the RTL, is the
+       proof.
+     - sign-off equiv and rtl of ``signoff/ppmr_rx_eco3.toml``
+   * - PG-7
+     - Nothing checks a gate's test enable: equivalence holds scan_en at 0
+       and the bench runs in func only.
+     - minor
+     - ``make check-sram-gating`` has a shift run in which every pin must
+       see every test_clk pulse with its chip select high.
+     - ``make check-sram-gating`` (shift)
+   * - PG-8
+     - A count of edges cannot tell one macro's gate from another's or an
+       enable one cycle off, and the plan names no bad input.
+     - minor
+     - The check compares per edge: every edge must fall in a cycle in
+       which the macro's port is selected, and every such cycle must have
+       one. It fails on release 1.3's netlist and on two altered netlists
+       (a gate enabled for good, a read gate on the write enable).
+     - ``make check-sram-gating``, ``make check-sram-gating-faults``
+   * - PG-9
+     - The plan names no test of the new enables. A gate enabled for good
+       and a gate with its test enable low change no function, and with the
+       clock stopped the model holds dout, so a capture one cycle late
+       passes on isolated reads.
+     - minor
+     - The first two are caught by the gating check (func and shift runs).
+       The bench is locked for this release, so no assertion on the
+       capture registers was added; the late capture stays a weakness of
+       the bench.
+     - ``make check-sram-gating``; sign-off mutants
+   * - PG-10
+     - The power estimate drops the wires that move in front of the gates,
+       and gates that pass 77% of cycles draw more than 3 uW.
+     - minor
+     - The estimate is corrected in :doc:`plan` and the record gives
+       sign-off's figure beside it. Every SRAM figure rests on the
+       typical-only view's 13.8 pJ per edge.
+     - sign-off power; ``flow/power_groups.py``
+   * - PG-11
+     - The cell goal of 50 is tight, and the removed buffers are not listed
+       as [frozen] exceptions.
+     - minor
+     - Every removed buffer and antenna load cell, the gates and the macros
+       are listed with their reason. The goal stays at the review's
+       estimate.
+     - sign-off frozen and goals
+   * - PG-12
+     - The plan names only two checks on the release 1.4 database.
+     - minor
+     - ``make signoff-eco-power`` runs SCAN, CLOCK_CTRL and XPROP on the
+       release 1.4 netlist, the gating check, the release 1.4 clock check
+       and its failure on release 1.3, the power, stage and extraction
+       tables, the shift path check and the hand-off views.
+     - ``make signoff`` (runs/19)

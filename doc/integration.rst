@@ -9,6 +9,125 @@ The smp and dec clocks pass through the block's own clock controllers, which
 give the at-speed capture bursts, and the insertion figures below count from
 the clock pins through them.
 
+Release 1.4
+===========
+
+Release 1.4 changes no function and no pin. Each SRAM port's clock runs
+only in the cycles in which the port is selected: a clock gate (sdlclkp_4,
+enabled by the port's chip select, ``scan_en`` on its test enable) replaces
+the last clock buffer before each of the fourteen SRAM clock pins. Power on
+the workload falls from 116.9 to 93.3 mW. ``make signoff-eco-power`` writes
+release 1.4's views into ``build/handoff_eco3/``, with the same files as
+the list below.
+
+What an integrator sees change, against release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.4 against release 1.3
+   * - LEF, pins, scan chains
+     - unchanged
+   * - Netlist
+     - 14 clock gates, 14 inverters and 7 ``scan_en`` buffers added, 14
+       clock buffers and 7 antenna load cells removed; same function
+   * - Constraints
+     - the same clocks, exceptions and case analysis
+   * - Clock insertion
+     - the SRAM pins 0.05 to 0.19 ns later at the slow corner, so the
+       latest sinks are smp 3.272 ns and dec 3.386 ns; registers and hclk
+       unchanged
+   * - Power
+     - 93.3 mW on the workload; the SRAM clock pins draw 6.3 mW where they
+       drew 29.8 mW
+   * - Hand-off SPEF and Liberty
+     - extracted with the kit's cut resistances (runs/19); the views of
+       releases 1.1 to 1.3 are now made the same way
+
+The insertion of release 1.4, by sign-off's parasitics, from ``make
+check-clocks CLOCK_TARGETS=release_1_4`` on the final layout (runs/19),
+counted as for release 1.3 below:
+
+.. list-table:: Clock insertion of release 1.4 (ns), sign-off parasitics
+   :header-rows: 1
+
+   * - Clock pin
+     - Modes
+     - Corner
+     - Registers
+     - Latest sink
+   * - smp_clk
+     - func, capture
+     - ss / tt / ff
+     - 2.526-2.794 / 1.387-1.543 / 0.914-1.030
+     - 3.272 / 1.780 / 1.176
+   * - dec_clk
+     - func, capture
+     - ss / tt / ff
+     - 2.712-3.012 / 1.490-1.665 / 0.978-1.096
+     - 3.386 / 1.878 / 1.239
+   * - hclk
+     - func
+     - ss / tt / ff
+     - 1.860-2.030 / 1.019-1.092 / 0.681-0.723
+     - 2.030 / 1.092 / 0.723
+   * - test_clk (hclk registers)
+     - capture, shift
+     - ss / tt / ff
+     - 1.896-2.067 / 1.043-1.116 / 0.695-0.738
+     - 2.067 / 1.116 / 0.738
+   * - test_clk (smp tree)
+     - shift
+     - ss / tt / ff
+     - 3.710-3.978 / 1.967-2.122 / 1.281-1.396
+     - 4.456 / 2.360 / 1.542
+   * - test_clk (dec tree)
+     - shift
+     - ss / tt / ff
+     - 3.913-4.214 / 2.077-2.253 / 1.348-1.466
+     - 4.588 / 2.466 / 1.609
+
+Power by clock domain on the workload, at tt_025C_1v80 in func
+(``flow/power_domains.py`` on the sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - SRAM, mW
+     - Clock tree, mW
+     - Registers, mW
+     - Logic, mW
+     - Total, mW
+   * - smp
+     - 32.51
+     - 6.33
+     - 5.63
+     - 7.55
+     - 52.02
+   * - dec
+     - 36.93
+     - 2.28
+     - 1.17
+     - 0.23
+     - 40.61
+   * - hclk
+     - 0
+     - 0.20
+     - 0.08
+     - 0
+     - 0.29
+   * - crossing and port-only logic, controllers
+     - 0
+     - 0.03
+     - 0.05
+     - 0.26
+     - 0.35
+
+The SRAM column holds the limits' fixed 9.0 mW a macro (63 mW), which
+gating does not change, and the rest rests on the typical-only SRAM view.
+
 Release 1.3
 ===========
 
@@ -88,8 +207,9 @@ register clock pins, and all sinks the latest pin, SRAM pins included.
      - 4.515 / 2.448 / 1.605
 
 The flow's own extraction gives larger figures for the long clock wires
-(dec 3.533 ns at the slow corner, over the specification's 3.5 ns);
-sign-off's extraction is the one the release is judged on (runs/18). The
+(dec 3.533 ns at the slow corner as run in runs/18, 3.553 ns with the kit's
+cut resistances, over the specification's 3.5 ns); sign-off's extraction is
+the one the release is judged on (runs/18, runs/19). The
 tables further down are release 1.1's, on the flow's own extraction.
 
 Release 1.2
