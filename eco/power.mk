@@ -63,7 +63,13 @@ POWER_ECO_SIGNOFF := build/signoff/ppmr_rx_eco3
 POWER_ECO_HANDOFF_DIR := build/handoff_eco3
 
 .PHONY: signoff-eco-power eco-power-clock-fault eco-power-power eco-power-stages eco-power-correlation eco-power-picture
-signoff-eco-power: $(PNR_DIR)/$(POWER_ECO_OUTPUT).gds
+POWER_ECO_WAIVERS := $(POWER_ECO_DIR)/handoff_waivers.txt
+$(POWER_ECO_WAIVERS): tests/handoff/unconstrained.txt tests/handoff/gated_waivers.py
+	mkdir -p $(@D)
+	python3 tests/handoff/gated_waivers.py tests/handoff/unconstrained.txt > $@
+
+signoff-eco-power: $(PNR_DIR)/$(POWER_ECO_OUTPUT).gds $(POWER_ECO_SRC)/design.json $(POWER_ECO_DIR)/syn/ppmr_rx.v \
+	  $(POWER_ECO_WAIVERS)
 	status=0; \
 	signoff run signoff/ppmr_rx_eco3.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-netlist NETLIST=$(PNR_DIR)/$(POWER_ECO_OUTPUT).v SCAN_CHAINS=$(PNR_DIR)/$(POWER_ECO_OUTPUT)_scan_chains.txt \
@@ -78,7 +84,7 @@ signoff-eco-power: $(PNR_DIR)/$(POWER_ECO_OUTPUT).gds
 	$(MAKE) eco-power-correlation || status=1; \
 	$(MAKE) check-shift-paths SHIFT_CHECK_DB=$(PNR_DIR)/$(POWER_ECO_OUTPUT).odb || status=1; \
 	$(MAKE) handoff HANDOFF_DB=$(PNR_DIR)/$(POWER_ECO_OUTPUT).odb HANDOFF_DIR=$(POWER_ECO_HANDOFF_DIR) \
-	  HANDOFF_CHAINS=$(PNR_DIR)/$(POWER_ECO_OUTPUT)_scan_chains.txt || status=1; \
+	  HANDOFF_CHAINS=$(PNR_DIR)/$(POWER_ECO_OUTPUT)_scan_chains.txt HANDOFF_WAIVERS=$(POWER_ECO_WAIVERS) || status=1; \
 	exit $$status
 
 # The release 1.4 clock check must fail on release 1.3's database, whose SRAM

@@ -35,11 +35,14 @@ handoff_sdc = MODE=$(1) CORNER=$(2) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SPEF=$(HA
 	HANDOFF_SDC_OUT=$(4) HANDOFF_REFERENCE=$(HANDOFF_WORK)/reference_$(1)_$(2).txt \
 	$(OPENROAD) -no_splash -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1
 
+# endpoints that the read-back accepts, with their reasons
+HANDOFF_WAIVERS ?= tests/handoff/unconstrained.txt
+
 handoff_libs = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(HANDOFF_SRAM_LIB)
 
 # read-backs, each with its log; a failure is counted and the rest still run
 check_sdc = CHECK_SDC=$(1) CHECK_MODE=$(2) CHECK_REFERENCE=$(HANDOFF_WORK)/reference_$(2)_$(3).txt \
-	CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) CHECK_WAIVERS=tests/handoff/unconstrained.txt \
+	CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) CHECK_WAIVERS=$(HANDOFF_WAIVERS) \
 	CHECK_LIBS="$(call handoff_libs,$(4))" CHECK_NETLIST=$(5) CHECK_SPEF=$(6) \
 	python3 tests/handoff/run_sta.py --threads $(THREADS) --log $(7) tests/handoff/check_sdc.tcl
 check_views = CHECK_LIBS="$(call handoff_libs,$(1))" CHECK_NETLIST=$(2) CHECK_SPEF=$(3) CHECK_UNANNOTATED=$(HANDOFF_UNANNOTATED) \
