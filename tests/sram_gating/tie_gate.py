@@ -31,7 +31,8 @@ def main():
         net = source.group(1)
     else:
         net = "1'b1"
-    pins, count = re.subn(r"\.GATE\([^()]*\)", f".GATE({net})", target.group(1))
+    # An escaped name ends at white space, so one is kept before the bracket.
+    pins, count = re.subn(r"\.GATE\([^()]*\)", lambda match: f".GATE({net} )", target.group(1))
     if count != 1:
         sys.exit(f"tie_gate: {args.gate} has {count} GATE connections")
     text = text[:target.start(1)] + pins + text[target.end(1):]
