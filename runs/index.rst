@@ -191,3 +191,13 @@ Overflow is global routing's, DRC the router's markers and the kit deck's.
      - 0
      - 1 cell added, 10 moved, 1 resized; dec insertion 3.314 ns (sign-off
        extraction); tt setup 85.6 ps under release 1.2 (open)
+   * - 19 release 1.4, SRAM clock gating as a power ECO
+     - e478f5c
+     - sign-off of the four releases, GDS, hand-off
+     - +1.238 (sign-off)
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 36 cells added, 21 removed; 93.28 mW (116.92 before); dec insertion
+       3.386 ns (sign-off extraction), 3.656 ns (flow's, over 3.5)
