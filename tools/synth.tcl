@@ -43,7 +43,15 @@ link_design
 # Instantiated clock gates stay, also those that are always open.
 set_dont_touch [get_cells -hierarchical *u_cell]
 
-read_sdc -read_dir /opt/signoff constraints/ppmr_rx_func.sdc
+# A speed grade passes its own functional constraints.
+set sdc_file constraints/ppmr_rx_func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+    set sdc_file $::env(SYNTH_SDC)
+    # A grade's files in a folder below source the common constraints, and
+    # an SDC file reads only below its own folder and the design folder.
+    set ::env(DESIGN_DIR) [file normalize constraints]
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -effort medium
 report_results
