@@ -144,6 +144,38 @@ if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
         stop "no $corner_name.spef in $::env(SPEF_DIR)"
     }
     set parasitics "sign-off SPEF $spef"
+
+    # The SPEF must belong to this layout. OpenROAD extracts the checkpoint's
+    # DEF with the corner's rules and the kit's cut resistances, and every
+    # routed net must carry the same pins, total capacitance and resistance
+    # in both. The layout tool's own extraction is not used here: it differs
+    # from OpenROAD's by up to half on single nets, far more than the few
+    # nets that an ECO changes.
+    file mkdir $scratch
+    set reference_def $scratch/${mode}_${corner_name}_reference.def
+    set reference_spef $scratch/${mode}_${corner_name}_reference.spef
+    file delete $reference_spef
+    write_def $reference_def
+    set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+    if {[catch {exec env REFERENCE_DEF=$reference_def REFERENCE_SPEF=$reference_spef REFERENCE_RULES=$rules \
+            $openroad -no_splash -exit flow/spef_reference.tcl > $scratch/${mode}_${corner_name}_reference.log 2>@1} error] ||
+        ![file exists $reference_spef]} {
+        item FAIL {parasitics spef_match} - "" "no reference extraction of $checkpoint ([string range $error 0 120])"
+    } else {
+        catch {exec python3 flow/spef_match.py $spef $reference_spef 2>@1} matched
+        set verdict ""
+        foreach line [split $matched "\n"] {
+            if {[regexp {^FAIL spef_match: (.*)$} $line -> text]} {
+                item FAIL {parasitics spef_match} - "" $text
+            } elseif {[regexp {^spef_match: (PASS|FAIL), (.*)$} $line -> verdict text]} {
+                item $verdict {parasitics spef_match} - "" "$text, against $reference_spef"
+            }
+        }
+        if {$verdict eq ""} {
+            item FAIL {parasitics spef_match} - "" "no verdict from the SPEF comparison"
+        }
+        file delete $reference_def
+    }
 } else {
     set routed 0
     foreach net [[ord::get_db_block] getNets] {

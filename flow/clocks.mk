@@ -1,6 +1,8 @@
 # Clock insertion, skew and SRAM read-capture order on a routed checkpoint
 
-CLOCK_CHECKPOINT ?= $(PNR_DIR)/8_eco.odb
+CLOCK_TARGETS ?= specification
+CLOCK_PNR_DIR ?= $(if $(filter release_2_0,$(CLOCK_TARGETS)),build/r20/pnr,$(PNR_DIR))
+CLOCK_CHECKPOINT ?= $(CLOCK_PNR_DIR)/8_eco.odb
 CLOCK_DIR ?= build/clk
 CLOCK_REPORTS ?= $(CLOCK_DIR)/reports
 CLOCK_MODES ?= func shift capture
@@ -8,11 +10,13 @@ CLOCK_CORNERS ?= slow fast
 
 # SPEF_DIR, when set, names a sign-off output folder (or its parasitics/
 # folder), whose CORNER.spef files are read in place of our own extraction.
+# The check then fails unless the SPEF belongs to the checkpoint: every
+# routed net must carry the pins, total capacitance and resistance that an
+# extraction of the checkpoint's DEF with the same rules gives it.
 # FAST_SKEW_NS, SLOW_SKEW_NS, DOMAIN_INSERTION_NS, HCLK_INSERTION_NS and
 # ORDER_MARGIN_NS override the targets.
 
 # Target sets: the specification's, or those of a release
-CLOCK_TARGETS ?= specification
 CHECK_CLOCK_CORNERS = $(CLOCK_CORNERS)
 CLOCK_TARGET_ENV =
 
@@ -128,8 +132,26 @@ CLOCK_TARGET_ENV = \
   SKEW_REFERENCE="$(strip $(RELEASE_1_4_SKEW))" SKEW_GROWTH_NS=0.020 \
   ORDER_MARGIN_NS=0.05 ORDER_MARGIN_CORNERS="slow fast" \
   SRAM_GATED=1
+# Release 2.0, the 100 MHz grade, a new layout with the grade's constraints.
+# It has no earlier figures of its own, so it is held to release 1.5's
+# thresholds alone: smp and dec insertion over every sink at ss in func and
+# capture at 3.45 ns on our extraction of the drawn layout and 3.40 ns on
+# sign-off's, and the specification's hclk insertion and skew.
+else ifeq ($(CLOCK_TARGETS),release_2_0)
+CHECK_CLOCK_CORNERS = $(filter-out typical,$(CLOCK_CORNERS)) typical
+CLOCK_GRADE ?= flow/grade_100mhz.tcl
+RELEASE_2_0_INSERTION_NS = $(if $(SPEF_DIR),3.40,3.45)
+
+CLOCK_TARGET_ENV = FLOW_GRADE=$(CLOCK_GRADE) PNR_DIR=$(CLOCK_PNR_DIR) \
+  CLOCK_TRANSITION_NS=0.50 CLOCK_TRANSITION_CORNERS=slow \
+  SRAM_TRANSITION_NS=0.150 SRAM_TRANSITION_CORNERS=typical \
+  DEC_INSERTION_NS=$(RELEASE_2_0_INSERTION_NS) DEC_INSERTION_CORNERS=slow \
+  SMP_INSERTION_NS=$(RELEASE_2_0_INSERTION_NS) SMP_INSERTION_CORNERS=slow \
+  INSERTION_MODES="func capture" \
+  ORDER_MARGIN_NS=0.05 ORDER_MARGIN_CORNERS="slow fast" \
+  SRAM_GATED=1
 else ifneq ($(CLOCK_TARGETS),specification)
-CLOCK_TARGET_ERROR = no clock target set $(CLOCK_TARGETS) (specification, release_1_3, release_1_4 or release_1_5)
+CLOCK_TARGET_ERROR = no clock target set $(CLOCK_TARGETS) (specification, release_1_3, release_1_4, release_1_5 or release_2_0)
 endif
 
 .PHONY: check-clocks
@@ -161,6 +183,78 @@ check-clocks:
 	} > $(CLOCK_REPORTS)/clocks_summary.txt; \
 	tail -n 1 $(CLOCK_REPORTS)/clocks_summary.txt; \
 	exit $$status
+
+# Fault cases of the clock check. Each runs the check on an input that must
+# fail and looks for the failures it was chosen for, so that a check failing
+# for another reason does not count.
+CLOCK_FAULT_DIR ?= build/clk_faults
+CLOCK_FAULT_LAYOUT ?= $(PNR_DIR)/12_eco_insertion.odb
+CLOCK_FAULT_LAYOUT_SPEF ?= build/signoff/ppmr_rx_eco4
+CLOCK_FAULT_OTHER_SPEF ?= build/signoff/ppmr_rx_eco3
+CLOCK_FAULT_SIGNOFF_LAYOUT ?= $(PNR_DIR)/9_eco_drop_clear.odb
+CLOCK_FAULT_SIGNOFF_SPEF ?= build/signoff/ppmr_rx_eco1
+CLOCK_FAULT_R20_LAYOUT ?= $(PNR_DIR)/11_eco_power.odb
+
+.PHONY: check-clocks-faults check-clocks-spef-fault check-clocks-signoff-fault check-clocks-release-2-0-fault
+check-clocks-faults:
+	@status=0; \
+	$(MAKE) --no-print-directory check-clocks-spef-fault || status=1; \
+	$(MAKE) --no-print-directory check-clocks-signoff-fault || status=1; \
+	$(MAKE) --no-print-directory check-clocks-release-2-0-fault || status=1; \
+	exit $$status
+
+# The SPEF match: release 1.5's layout passes with its own sign-off SPEF and
+# fails with release 1.4's, which differs in the nets of the moved buffer.
+check-clocks-spef-fault:
+	@mkdir -p $(CLOCK_FAULT_DIR)
+	@status=0; \
+	for case in own:$(CLOCK_FAULT_LAYOUT_SPEF) other:$(CLOCK_FAULT_OTHER_SPEF); do \
+	  name=$${case%%:*}; spef=$${case#*:}; \
+	  $(MAKE) --no-print-directory check-clocks CLOCK_TARGETS=release_1_5 SPEF_DIR=$$spef CLOCK_MODES=func CLOCK_CORNERS=slow \
+	    CLOCK_CHECKPOINT=$(CLOCK_FAULT_LAYOUT) CLOCK_DIR=$(CLOCK_FAULT_DIR)/spef_$$name > $(CLOCK_FAULT_DIR)/spef_$$name.out 2>&1; \
+	  echo "$$name SPEF: exit $$?, $$(grep -h 'spef_match' $(CLOCK_FAULT_DIR)/spef_$$name/reports/clocks_func_*.txt | tail -n 1 | cut -c1-200)"; \
+	done; \
+	own_pass=$$(grep -h '^PASS .* spef_match ' $(CLOCK_FAULT_DIR)/spef_own/reports/clocks_func_*.txt | wc -l); \
+	own_fail=$$(grep -h '^FAIL .* spef_match ' $(CLOCK_FAULT_DIR)/spef_own/reports/clocks_func_*.txt | wc -l); \
+	other_fail=$$(grep -h '^FAIL .* spef_match .*clock_read_u_metric_buffer_g_sram2_u_sram_u_macro_net' \
+	  $(CLOCK_FAULT_DIR)/spef_other/reports/clocks_func_*.txt | wc -l); \
+	if [ $$own_pass -ne 2 ] || [ $$own_fail -ne 0 ] || [ $$other_fail -lt 2 ] \
+	   || grep -q '^check-clocks: PASS' $(CLOCK_FAULT_DIR)/spef_other.out; then \
+	  echo "SPEF_FAULT FAIL: the SPEF match did not pass its own SPEF ($$own_pass of 2) and fail release 1.4's on the moved buffer's net"; exit 1; fi; \
+	echo "SPEF_FAULT PASS: the clock check takes release 1.5's own SPEF and fails release 1.4's on the nets that changed"
+
+# The sign-off branch of the release 1.5 check on release 1.2's layout with
+# its own sign-off SPEF. No release puts dec over 3.40 ns on sign-off's
+# parasitics, so the case fails on release 1.2's other clock figures: the read
+# order of metric buffer macro 0 (+0.023 ns), the dec tree transition, dec
+# skew 27 ps over release 1.4's, and SRAM clock pins without a gate.
+check-clocks-signoff-fault:
+	@mkdir -p $(CLOCK_FAULT_DIR)
+	@$(MAKE) --no-print-directory check-clocks CLOCK_TARGETS=release_1_5 SPEF_DIR=$(CLOCK_FAULT_SIGNOFF_SPEF) \
+	  CLOCK_MODES="func capture" CLOCK_CORNERS=slow CLOCK_CHECKPOINT=$(CLOCK_FAULT_SIGNOFF_LAYOUT) \
+	  CLOCK_DIR=$(CLOCK_FAULT_DIR)/signoff > $(CLOCK_FAULT_DIR)/signoff.out 2>&1; \
+	status=$$?; reports=$(CLOCK_FAULT_DIR)/signoff/reports; \
+	grep -h '^FAIL [a-z]* *slow .*\(order_dout\|transition_ns\|skew_growth\|insertion\)' $$reports/clocks_*_slow.txt | cut -c1-160; \
+	matched=$$(grep -h '^PASS .* spef_match ' $$reports/clocks_*.txt | wc -l); \
+	order=$$(grep -h '^FAIL \(func\|capture\) *slow u_metric_buffer.g_sram\[0\].u_sram.u_macro order_dout1_ns' $$reports/clocks_*_slow.txt | wc -l); \
+	transition=$$(grep -h '^FAIL func *slow dec_clk_gen *transition_ns' $$reports/clocks_func_slow.txt | wc -l); \
+	skew=$$(grep -h '^FAIL \(func\|capture\) *slow dec_clk_gen *skew_growth_ns' $$reports/clocks_*_slow.txt | wc -l); \
+	if [ $$status -eq 0 ] || [ $$matched -ne 4 ] || [ $$order -ne 2 ] || [ $$transition -ne 1 ] || [ $$skew -ne 2 ]; then \
+	  echo "SIGNOFF_CLOCK_FAULT FAIL: SPEF matched in $$matched of 4 runs, order $$order of 2, transition $$transition of 1, skew $$skew of 2"; exit 1; fi; \
+	echo "SIGNOFF_CLOCK_FAULT PASS: on sign-off's own parasitics of release 1.2 the release 1.5 check fails its read order, dec transition and dec skew"
+
+# The release 2.0 check on our extraction fails on release 1.4's layout,
+# whose dec insertion there is 3.656 ns, in func and in capture.
+check-clocks-release-2-0-fault:
+	@mkdir -p $(CLOCK_FAULT_DIR)
+	@$(MAKE) --no-print-directory check-clocks CLOCK_TARGETS=release_2_0 CLOCK_MODES="func capture" CLOCK_CORNERS=slow \
+	  CLOCK_CHECKPOINT=$(CLOCK_FAULT_R20_LAYOUT) CLOCK_DIR=$(CLOCK_FAULT_DIR)/release_2_0 > $(CLOCK_FAULT_DIR)/release_2_0.out 2>&1; \
+	status=$$?; reports=$(CLOCK_FAULT_DIR)/release_2_0/reports; \
+	grep -h '^FAIL' $$reports/clocks_*_slow.txt | cut -c1-160; \
+	fails=$$(grep -h '^FAIL \(func\|capture\) .*dec_clk_gen .*insertion_max_ns' $$reports/clocks_*_slow.txt | wc -l); \
+	if [ $$status -eq 0 ] || [ $$fails -ne 2 ]; then \
+	  echo "R20_CLOCK_FAULT FAIL: the release 2.0 clock check did not fail on release 1.4's dec insertion in func and capture ($$fails of 2)"; exit 1; fi; \
+	echo "R20_CLOCK_FAULT PASS: the release 2.0 clock check fails on release 1.4's dec insertion in func and capture"
 
 # Stage by stage figures of the functional clock trees, at each corner, from
 # sign-off's parasitics
