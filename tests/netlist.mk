@@ -7,6 +7,8 @@ NETLIST ?= build/pnr/4_place.v
 SCAN_CHAINS ?= build/pnr/scan_chains.txt
 NL_DIR ?= build/nl
 CLOCK_CTRL_PLUSARGS ?=
+# fast clock periods of a speed grade, e.g. +smp_period_ns=10.0
+CLOCK_CTRL_PERIODS ?=
 XPROP_SEED ?= 1
 
 .PHONY: check-netlist check-scan check-clock-ctrl check-xprop check-netlist-faults
@@ -35,10 +37,10 @@ check-clock-ctrl:
 	@python3 tests/scan/chains.py --chains $(SCAN_CHAINS) --netlist $(NETLIST) \
 	  --out $(NL_DIR)/clock_ctrl/scan_chains.svh > $(NL_DIR)/clock_ctrl/chains.log 2>&1 \
 	  || { cat $(NL_DIR)/clock_ctrl/chains.log; echo "CLOCK_CTRL FAIL: chain file $(SCAN_CHAINS) against $(NETLIST)"; exit 1; }
-	@$(call run_bench,$(NL_DIR)/clock_ctrl,capture,$(NL_DIR)/clock_ctrl,tests/clock_ctrl/clock_ctrl_tb.sv,clock_ctrl_tb,$(CLOCK_CTRL_PLUSARGS))
-	@$(call run_bench,$(NL_DIR)/clock_ctrl,func_1,$(NL_DIR)/clock_ctrl,tests/clock_ctrl/clock_ctrl_tb.sv,clock_ctrl_tb,+func_start=0 $(SIM_RANDOM_START)1)
-	@$(call run_bench,$(NL_DIR)/clock_ctrl,func_2,$(NL_DIR)/clock_ctrl,tests/clock_ctrl/clock_ctrl_tb.sv,clock_ctrl_tb,+func_start=1 $(SIM_RANDOM_START)2)
-	@$(call run_bench,$(NL_DIR)/clock_ctrl,func_3,$(NL_DIR)/clock_ctrl,tests/clock_ctrl/clock_ctrl_tb.sv,clock_ctrl_tb,+func_start=0 $(SIM_RANDOM_START)3)
+	@$(call run_bench,$(NL_DIR)/clock_ctrl,capture,$(NL_DIR)/clock_ctrl,tests/clock_ctrl/clock_ctrl_tb.sv,clock_ctrl_tb,$(CLOCK_CTRL_PERIODS) $(CLOCK_CTRL_PLUSARGS))
+	@$(call run_bench,$(NL_DIR)/clock_ctrl,func_1,$(NL_DIR)/clock_ctrl,tests/clock_ctrl/clock_ctrl_tb.sv,clock_ctrl_tb,$(CLOCK_CTRL_PERIODS) +func_start=0 $(SIM_RANDOM_START)1)
+	@$(call run_bench,$(NL_DIR)/clock_ctrl,func_2,$(NL_DIR)/clock_ctrl,tests/clock_ctrl/clock_ctrl_tb.sv,clock_ctrl_tb,$(CLOCK_CTRL_PERIODS) +func_start=1 $(SIM_RANDOM_START)2)
+	@$(call run_bench,$(NL_DIR)/clock_ctrl,func_3,$(NL_DIR)/clock_ctrl,tests/clock_ctrl/clock_ctrl_tb.sv,clock_ctrl_tb,$(CLOCK_CTRL_PERIODS) +func_start=0 $(SIM_RANDOM_START)3)
 	@python3 tests/scan/verdict.py CLOCK_CTRL $(NL_DIR)/clock_ctrl/capture.log \
 	  $(NL_DIR)/clock_ctrl/func_1.log $(NL_DIR)/clock_ctrl/func_2.log $(NL_DIR)/clock_ctrl/func_3.log
 

@@ -6,8 +6,6 @@ module clock_ctrl_tb;
   `include "scan_chains.svh"
 
   localparam real TEST_PERIOD = 50.0;
-  localparam real SMP_PERIOD = 12.5;
-  localparam real DEC_PERIOD = 13.333;
   localparam real HCLK_PERIOD = 20.0;
   localparam real TOLERANCE = 0.002;
 
@@ -70,12 +68,25 @@ module clock_ctrl_tb;
   wire smp_out = dut.\u_smp_ctrl.u_out_gate .X;
   wire dec_out = dut.\u_dec_ctrl.u_out_gate .X;
 
+  // Fast clock periods, 80 MHz grade unless +smp_period_ns or +dec_period_ns
+  // gives another. They are set before any process starts, so the first
+  // half period is already the grade's.
+  function automatic real period_of(string name, real default_ns);
+    real period;
+    period = default_ns;
+    void'($value$plusargs({name, "=%f"}, period));
+    return period;
+  endfunction
+
+  real smp_period = period_of("smp_period_ns", 12.5);
+  real dec_period = period_of("dec_period_ns", 13.333);
+
   // fast clocks, smp started with an offset so the two never line up
   initial begin
     #3.1;
-    forever #(SMP_PERIOD / 2) smp_clk = ~smp_clk;
+    forever #(smp_period / 2) smp_clk = ~smp_clk;
   end
-  always #(DEC_PERIOD / 2) dec_clk = ~dec_clk;
+  always #(dec_period / 2) dec_clk = ~dec_clk;
   always #(HCLK_PERIOD / 2) hclk = ~hclk;
 
   int errors = 0;
@@ -217,10 +228,10 @@ module clock_ctrl_tb;
     start_recording();
     scan_en = 1'b0;
     fall_time = $realtime;
-    #(CAPTURE_CYCLES * DEC_PERIOD);
+    #(CAPTURE_CYCLES * dec_period);
     recording = 1'b0;
-    check_burst("smp", smp_expected, fall_time, SMP_PERIOD, smp_rise, smp_fall, smp_clk_rise);
-    check_burst("dec", dec_expected, fall_time, DEC_PERIOD, dec_rise, dec_fall, dec_clk_rise);
+    check_burst("smp", smp_expected, fall_time, smp_period, smp_rise, smp_fall, smp_clk_rise);
+    check_burst("dec", dec_expected, fall_time, dec_period, dec_rise, dec_fall, dec_clk_rise);
     $display("%s count %0d: smp %0d pulses (%s), dec %0d pulses (%s)", domain, count,
              smp_rise.size(), pulse_times(smp_rise), dec_rise.size(), pulse_times(dec_rise));
 
@@ -273,16 +284,16 @@ module clock_ctrl_tb;
     fork
       repeat (RUN_CYCLES) begin
         @(posedge smp_clk);
-        #(SMP_PERIOD / 4);
+        #(smp_period / 4);
         if (smp_out !== 1'b1) fail($sformatf("func: smp output %b while smp_clk is high", smp_out));
-        #(SMP_PERIOD / 2);
+        #(smp_period / 2);
         if (smp_out !== 1'b0) fail($sformatf("func: smp output %b while smp_clk is low", smp_out));
       end
       repeat (RUN_CYCLES) begin
         @(posedge dec_clk);
-        #(DEC_PERIOD / 4);
+        #(dec_period / 4);
         if (dec_out !== 1'b1) fail($sformatf("func: dec output %b while dec_clk is high", dec_out));
-        #(DEC_PERIOD / 2);
+        #(dec_period / 2);
         if (dec_out !== 1'b0) fail($sformatf("func: dec output %b while dec_clk is low", dec_out));
       end
     join
@@ -301,6 +312,7 @@ module clock_ctrl_tb;
     int test_level;
     int misprogram;
     int cases;
+    $display("fast clocks: smp_clk %0.3f ns, dec_clk %0.3f ns", smp_period, dec_period);
     if ($value$plusargs("func_start=%d", test_level)) begin
       func_start(logic'(test_level));
       if (errors == 0) begin
