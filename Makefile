@@ -20,12 +20,12 @@ SRAM_LEF := build/kit/$(SRAM).lef
 SRAM_LIB := build/kit/$(SRAM)_TT_1p8V_25C.lib
 SYN := build/syn
 PNR_DIR := build/pnr
-FLOW_DEPS := flow/settings.tcl flow/load.tcl $(SDC_FILES)
+FLOW_DEPS := flow/settings.tcl flow/load.tcl flow/extraction.tcl flow/fill.tcl flow/fill_clearance.tcl flow/capture_registers.tcl $(SDC_FILES)
 
 .PHONY: all syn units floorplan pdn scan_swap place cts groute route finish eco gds picture modes congestion check-plan ci-place early signoff clean-pnr
 .DELETE_ON_ERROR:
 
-all: gds picture
+all: gds picture eco-insertion-gds r20-gds
 
 # run-time copies of the SRAM views
 # The LEF gets a gate area on each input so that antenna repair protects
@@ -168,13 +168,23 @@ ci-place: $(PNR_DIR)/4_place.odb
 early: $(PNR_DIR)/4_place.odb
 	signoff run signoff/ppmr_rx.toml --early $(PNR_DIR)/4_place.def
 
-# The whole sign-off, then the project's own checks of what it does not
-# measure and the hand-off views with their read-backs, for release 1.1 and
-# then for the ECOs of releases 1.2 to 1.5, with the read capture check on
-# each release's RTL, its mutant and release 1.4's netlist; every one runs, and the
+# The whole sign-off: release 1.5 and release 2.0 at both grades, each with
+# the project's own checks of what sign-off does not measure, and the read
+# capture check on each release's RTL with its mutant. Every one runs, and the
 # target fails if any of them failed. SIGNOFF_ARGS=--record writes the run's
 # figures to runs/signoff.csv.
-signoff: $(PNR_DIR)/8_eco.gds
+signoff:
+	status=0; \
+	$(MAKE) signoff-eco-insertion || status=1; \
+	$(MAKE) signoff-r20 || status=1; \
+	$(MAKE) check-capture || status=1; \
+	$(MAKE) check-capture-mutant || status=1; \
+	exit $$status
+
+# Releases 1.1 to 1.4, superseded by release 1.5, signed off again with
+# their own checks.
+.PHONY: signoff-superseded
+signoff-superseded: $(PNR_DIR)/8_eco.gds
 	status=0; \
 	signoff run signoff/ppmr_rx.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-netlist NETLIST=$(PNR_DIR)/8_eco.v || status=1; \
@@ -185,10 +195,7 @@ signoff: $(PNR_DIR)/8_eco.gds
 	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) signoff-eco-clock || status=1; \
 	$(MAKE) signoff-eco-power || status=1; \
-	$(MAKE) check-capture || status=1; \
-	$(MAKE) check-capture-mutant || status=1; \
 	$(MAKE) check-capture-netlist CAPTURE_NETLIST=$(PNR_DIR)/11_eco_power.v || status=1; \
-	$(MAKE) signoff-eco-insertion || status=1; \
 	exit $$status
 
 clean-pnr:
@@ -207,32 +214,39 @@ include eco/eco.mk
 include eco/clock.mk
 include eco/power.mk
 include eco/insertion.mk
+
+# release 2.0, the 100 MHz grade
+include flow/release_2_0.mk
+include tests/grade.mk
 include tests/sram_gating.mk
 include tests/capture_timing.mk
+include tests/datapath.mk
+include tests/dropin.mk
+include tests/eco_faults.mk
 # proof that the FIFO write pointer's reset changes no port
 include tools/fifo_reset.mk
 
-# Continuous integration, the README's test command: the function checks with
-# mutants and coverage, of release 1.1 and of the release 1.2 and 1.4 patched
-# copies, the SRAM gating count on release 1.4's synthesized netlist, the
-# read capture check on each release's RTL and its mutant, the density
-# report's bad cases,
-# the flow through placement with its checks, the equivalence of the placed
-# netlist with the RTL and the early sign-off run.
+# Continuous integration, the README's test command: the function checks
+# with mutants and coverage of release 1.5's RTL at 80 MHz and its bench at
+# 100 MHz, the DROP_COUNT reset proof, the SRAM gating count on release 1.4's
+# synthesized netlist with its bad cases, the read capture check on each
+# release's RTL and its mutant, the density report's bad cases, then release
+# 2.0's flow through placement with its checks, the equivalence of its placed
+# netlist with the RTL and its early sign-off run.
 CI_DIR := build/ci
 .PHONY: ci
 ci:
-	signoff run signoff/ppmr_rx.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function -j $(THREADS)
-	$(MAKE) eco-src
-	$(MAKE) check-fifo-reset
-	signoff run signoff/ppmr_rx_eco1.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/eco_function -j $(THREADS)
-	$(MAKE) eco-power-syn
+	$(MAKE) eco-power-src
 	signoff run signoff/ppmr_rx_eco3.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/power_function -j $(THREADS)
+	$(MAKE) r20-design
+	signoff run signoff/ppmr_rx_100mhz.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/grade_function -j $(THREADS)
+	$(MAKE) check-fifo-reset
+	$(MAKE) eco-power-syn
 	$(MAKE) check-sram-gating NETLIST=$(POWER_ECO_DIR)/syn/ppmr_rx.v GATING_DIR=$(CI_DIR)/gating
 	$(MAKE) check-sram-gating-faults GATING_DIR=$(CI_DIR)/gating
 	$(MAKE) check-capture CAPTURE_DIR=$(CI_DIR)/capture
 	$(MAKE) check-capture-mutant CAPTURE_DIR=$(CI_DIR)/capture
 	$(MAKE) check-density-faults INSERTION_DENSITY=$(CI_DIR)/density
-	$(MAKE) ci-place
-	$(MAKE) equiv
-	signoff run signoff/ppmr_rx.toml --early $(PNR_DIR)/4_place.def --out $(CI_DIR)/early -j $(THREADS)
+	$(MAKE) r20-ci-place
+	$(MAKE) r20-equiv
+	signoff run signoff/ppmr_rx_100mhz.toml --early $(R20_PNR)/4_place.def --out $(CI_DIR)/early -j $(THREADS)

@@ -85,10 +85,37 @@ proc split_sinks {sinks size span} {
     set half [expr {[llength $sorted] / 2}]
     return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] [split_sinks [lrange $sorted $half end] $size $span]]
 }
+# An SRAM port's own clock gate drives the macro's clock pin alone. It is
+# not copied, and the trees below place it beside the pin.
+proc port_gate_pin {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc port_gate_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+        return ""
+    }
+    set gate [$driver getInst]
+    if {![regexp {__sdlclkp_} [[$gate getMaster] getName]] || [port_gate_pin $gate] ne $iterm} {
+        return ""
+    }
+    return $gate
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set clones 0
 foreach gate [$block getInsts] {
     if {![regexp {__sdlclkp_} [[$gate getMaster] getName]]} continue
+    if {[port_gate_pin $gate] ne ""} continue
     set output [[$gate findITerm GCLK] getNet]
     set groups {}
     foreach iterm [$output getITerms] {
@@ -243,7 +270,8 @@ proc buffer_level {items max_count max_span master prefix} {
 }
 
 # The leaf buffer of a macro pin stands just outside the macro's halo, on
-# the side of the pin.
+# the side of the pin. Where the port has a clock gate of its own, the gate
+# stands there instead and is the leaf. Either way the input pin is returned.
 proc macro_leaf {iterm name} {
     set box [[$iterm getInst] getBBox]
     lassign [$iterm getAvgXY] found x y
@@ -260,9 +288,17 @@ proc macro_leaf {iterm name} {
             set place $location
         }
     }
+    set gate [port_gate_of $iterm]
+    if {$gate ne ""} {
+        set cell [$gate getMaster]
+        lassign $place x y
+        $gate setLocation [expr {round($x - [$cell getWidth] / 2.0)}] [expr {round($y - [$cell getHeight] / 2.0)}]
+        $gate setPlacementStatus PLACED
+        return [$gate findITerm CLK]
+    }
     set buffer [new_buffer $::clock_leaf_buffer $name {*}$place]
     drive $buffer [list $iterm]
-    return $buffer
+    return [$buffer findITerm A]
 }
 
 proc output_net {inst} {
@@ -289,6 +325,8 @@ foreach {root domain} $clock_domains {
         set master [$inst getMaster]
         if {[$master isBlock]} {
             lappend macro_pins $iterm
+        } elseif {[regexp {__sdlclkp_} [$master getName]] && [port_gate_pin $inst] ne ""} {
+            lappend macro_pins [port_gate_pin $inst]
         } elseif {[regexp {__sdlclkp_} [$master getName]]} {
             dict set drivers [$iterm getName] $iterm
         } elseif {[dict exists $registers [$inst getName]]} {
@@ -316,8 +354,8 @@ foreach {root domain} $clock_domains {
             continue
         }
         set name [string map {. _ \\ {} [ {} ] {}} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
-        set buffer [macro_leaf $iterm clock_leaf_$name]
-        dict set drivers [$buffer getName]/A [$buffer findITerm A]
+        set input [macro_leaf $iterm clock_leaf_$name]
+        dict set drivers [$input getName] $input
     }
 
     # A macro's clk1 wire and the drivers of its capture registers form one
@@ -325,7 +363,11 @@ foreach {root domain} $clock_domains {
     set items {}
     set read_items {}
     dict for {macro clock_pin} $clk1_pins {
-        set pins [list $clock_pin]
+        set read_pin $clock_pin
+        if {[port_gate_of $clock_pin] ne ""} {
+            set read_pin [macro_leaf $clock_pin {}]
+        }
+        set pins [list $read_pin]
         foreach key [dict keys $drivers] {
             set driver_inst [[dict get $drivers $key] getInst]
             foreach sink [[output_net $driver_inst] getITerms] {
@@ -358,19 +400,55 @@ foreach {root domain} $clock_domains {
     lappend items {*}$read_items
     set regions [buffer_level $items $clock_region_fanout $clock_region_span $clock_trunk_buffer clock_region_$domain]
 
+    # A read buffer that feeds a port gate stands next to the pin of its
+    # region net nearest to the gate, so that the region net reaches it
+    # without a branch of its own and the read wire takes the short way.
+    dict for {macro clock_pin} $clk1_pins {
+        set gate [port_gate_of $clock_pin]
+        if {$gate eq ""} continue
+        set wire [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+        lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
+        set best ""
+        foreach iterm [[[$wire findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getInst] eq $wire} continue
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $x $y]
+            }
+        }
+        if {$best ne ""} {
+            set cell [$wire getMaster]
+            $wire setLocation [expr {round([lindex $best 1] - [$cell getWidth] / 2.0)}] [expr {round([lindex $best 2] - [$cell getHeight] / 2.0)}]
+        }
+    }
+
     # Hub buffers stand together at the centroid of the regions, and each
     # drives a group of regions. One trunk from the root cell reaches them.
     set region_pins [concat {*}[lmap item $regions {lindex $item 0}]]
     lassign [centroid $region_pins] hub_x hub_y
     set hubs {}
+    set far_hubs {}
     if {[llength $regions] <= $clock_direct_regions} {
         # Few regions: their buffers stand at the hub and the trunk drives
         # them, one stage less.
         foreach pin $region_pins {
             set inst [$pin getInst]
             set cell [$inst getMaster]
+            lassign [$inst getLocation] own_x own_y
             $inst setLocation [expr {round($hub_x - [$cell getWidth] / 2.0)}] [expr {round($hub_y - [$cell getHeight] / 2.0)}]
             lappend hubs $pin
+            # A grade with a region reach keeps a region whose loads lie
+            # further than that from the hub half way to them, on a trunk
+            # buffer of its own, since one buffer at the hub drives that wire
+            # with too slow an edge and a repeater behind it costs a stage.
+            if {[info exists clock_region_reach] &&
+                abs($own_x - $hub_x) + abs($own_y - $hub_y) > $clock_region_reach * $dbu} {
+                $inst setLocation [expr {round(($own_x + $hub_x - [$cell getWidth] / 2.0) / 2.0)}] \
+                    [expr {round(($own_y + $hub_y - [$cell getHeight] / 2.0) / 2.0)}]
+                set hubs [lrange $hubs 0 end-1]
+                lappend far_hubs $pin
+            }
         }
     } else {
         set hub_count [expr {int(ceil([llength $regions] / double($clock_hub_fanout)))}]
@@ -400,6 +478,9 @@ foreach {root domain} $clock_domains {
     set next {}
     for {set first 0} {$first < [llength $hubs]} {incr first $clock_trunk_fanout} {
         lappend next [lrange $hubs $first [expr {$first + $clock_trunk_fanout - 1}]]
+    }
+    foreach pin $far_hubs {
+        lappend next [list $pin]
     }
     for {set stage $repeaters} {$stage >= 0} {incr stage -1} {
         if {$stage == 0} {
@@ -499,6 +580,17 @@ proc registers_below {inst} {
     }
     return $pins
 }
+proc reaches_macro {inst} {
+    foreach iterm [[output_net $inst] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] ||
+            ([regexp {__(clkbuf|sdlclkp|clkdlybuf)} [$master getName]] && [reaches_macro [$iterm getInst]])} {
+            return 1
+        }
+    }
+    return 0
+}
 proc latest {pins} {
     set worst 0.0
     foreach pin $pins {
@@ -537,6 +629,11 @@ foreach {root domain} $clock_domains {
             } elseif {![string match clock_${level}_${domain}_* [$inst getName]]} continue
             set pins [registers_below $inst]
             if {[llength $pins] == 0 || $target - [latest $pins] < $clock_balance_tolerance} continue
+            # A grade may keep every branch that leads to an SRAM clock pin
+            # at full strength, since the read order puts clk1 after the
+            # registers of its branch, so that slowing the branch by its
+            # registers alone makes clk1 the domain's latest sink.
+            if {[info exists clock_balance_keeps_macros] && $clock_balance_keeps_macros && [reaches_macro $inst]} continue
             set cells [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? $clock_balance_gates : $clock_balance_cells}]
             set index [lsearch -exact $cells [[$inst getMaster] getName]]
             foreach smaller [lrange $cells [expr {$index + 1}] end] {
@@ -580,6 +677,13 @@ foreach atom $order_atoms {
     set region_net [[$wire findITerm A] getNet]
     set source [get_pins [[$region_net getFirstOutput] getName]]
     set clock_pin [get_pins [$macro getName]/clk1]
+    # Stages go ahead of the port's clock gate, which stays the last cell.
+    set stage_pin $clock_pin
+    set port_gate [port_gate_of [$macro findITerm clk1]]
+    if {$port_gate ne ""} {
+        set stage_pin [get_pins [[$port_gate findITerm CLK] getName]]
+        $port_gate setDoNotTouch 0
+    }
     set capture_pins [lmap register [capture_registers $macro] {get_pins [[register_clock $register] getName]}]
     set name [string map {. _ \\ {} [ {} ] {}} $macro_name]
     set added 0
@@ -621,14 +725,17 @@ foreach atom $order_atoms {
         if {$stages == 1} {
             lassign [$wire getLocation] wire_x wire_y
             set beside [list [expr {$wire_x / double($dbu)}] [expr {$wire_y / double($dbu)}]]
-            set extra [insert_buffer -load_pins $clock_pin -buffer_cell $order_wire_buffer -location $beside \
+            set extra [insert_buffer -load_pins $stage_pin -buffer_cell $order_wire_buffer -location $beside \
                 -buffer_name clock_order_$name -net_name clock_order_$name]
         } else {
             set stage_cell [expr {$missing > $order_long_delay ? $order_long_buffer : $order_buffer}]
-            set extra [insert_buffer -load_pins $clock_pin -buffer_cell $stage_cell -buffer_name clock_order_$name -net_name clock_order_$name]
+            set extra [insert_buffer -load_pins $stage_pin -buffer_cell $stage_cell -buffer_name clock_order_$name -net_name clock_order_$name]
         }
         [$block findInst [get_full_name $extra]] setDoNotTouch 1
         incr added
+    }
+    if {$port_gate ne ""} {
+        $port_gate setDoNotTouch 1
     }
     if {$missing > 0.0} {
         error "$macro_name clk1 still short of its capture registers by [format %.3f $missing] ns"

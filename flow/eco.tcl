@@ -415,7 +415,7 @@ if {$last} {
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
-    density_fill -rules $platform/fill.json
+    source flow/fill.tcl
 
     # routing and antenna checks of the final database
     set antenna_nets [check_antennas -report_file $reports/8_eco_antennas.rpt]

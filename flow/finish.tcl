@@ -9,7 +9,7 @@ source flow/load.tcl
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-density_fill -rules $platform/fill.json
+source flow/fill.tcl
 
 report_design_area
 write_db $results/7_final.odb

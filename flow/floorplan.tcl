@@ -12,6 +12,9 @@ read_verilog $netlist
 link_design $design
 read_sdc $func_sdc
 source $platform/setRC.tcl
+if {$kit_cut_resistances} {
+    source flow/extraction.tcl
+}
 set_dont_use $dont_use
 file mkdir $reports
 
@@ -45,9 +48,16 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [um [$row_site getWidth]]
 set row_height [um [$row_site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap_up [expr {sqrt($core_area / $aspect)}] $site_width]
-set core_height [snap_up [expr {$core_width * $aspect}] $row_height]
+if {[info exists core_size]} {
+    # A speed grade keeps the outline of the release it stands beside.
+    lassign $core_size core_width core_height
+    set core_width [snap_up $core_width $site_width]
+    set core_height [snap_up $core_height $row_height]
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $utilization}]
+    set core_width [snap_up [expr {sqrt($core_area / $aspect)}] $site_width]
+    set core_height [snap_up [expr {$core_width * $aspect}] $row_height]
+}
 set margin_x [snap_up $die_margin $site_width]
 set margin_y [snap_up $die_margin $row_height]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -280,6 +290,33 @@ foreach {name pattern span} $band_units {
     }
     set logic [add_own_logic $members]
     puts "band region $name: $count cells and $logic gates of their own logic"
+}
+
+# A grade with a capture depth holds each SRAM's read-data capture registers
+# in a region of that depth along the macro's north edge, where dout1 leaves.
+# Left free, the placer spreads them toward their loads, and the region net
+# that clocks them with the macro's clk1 wire then spans the block.
+if {[info exists capture_region_depth]} {
+    source flow/capture_registers.tcl
+    foreach name [concat $upper_row $lower_row] {
+        set macro [$block findInst $name]
+        set box [$macro getBBox]
+        set captures [capture_registers $macro]
+        if {[llength $captures] == 0} {
+            error "no capture register on $name dout1"
+        }
+        set label capture_[string map {. _ \\ {} [ {} ] {}} $name]
+        set region [odb::dbRegion_create $block $label]
+        set y0 [expr {[$box yMax] + round($macro_halo * $dbu)}]
+        odb::dbBox_create $region [$box xMin] $y0 [$box xMax] [expr {$y0 + round($capture_region_depth * $dbu)}]
+        $region setRegionType INCLUSIVE
+        set members [odb::dbGroup_create $region $label]
+        foreach register $captures {
+            $members addInst $register
+        }
+        set logic [add_own_logic $members]
+        puts "capture region $label: [llength $captures] registers and $logic gates of their own logic"
+    }
 }
 
 # taps, with rows cut around the macro halos

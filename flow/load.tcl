@@ -30,5 +30,8 @@ if {[llength $corners] > 1} {
 }
 read_sdc [dict get $mode_sdcs $mode]
 source $platform/setRC.tcl
+if {$kit_cut_resistances} {
+    source flow/extraction.tcl
+}
 set_dont_use $dont_use
 file mkdir $reports

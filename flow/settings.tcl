@@ -16,6 +16,9 @@ set views build/kit
 set sram_lef $views/$sram.lef
 set sram_lib $views/${sram}_TT_1p8V_25C.lib
 
+# parasitics with the platform's cut resistances; a grade may take the kit's
+set kit_cut_resistances 0
+
 # The Makefile names the folders; a working copy of the flow writes elsewhere.
 set synthesis [expr {[info exists ::env(SYN_DIR)] ? $::env(SYN_DIR) : "build/syn"}]
 set results [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
@@ -198,3 +201,9 @@ set eco_corner_names {slow ss_100C_1v60 fast ff_n40C_1v95}
 set eco_rc_rules [dict create \
     slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
     fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+
+# speed grade
+# A grade's file, named by the Makefile, sets what differs from these.
+if {[info exists ::env(FLOW_GRADE)]} {
+    source $::env(FLOW_GRADE)
+}
