@@ -236,6 +236,7 @@ include tools/fifo_reset.mk
 CI_DIR := build/ci
 .PHONY: ci
 ci:
+	$(MAKE) eco-src
 	$(MAKE) eco-power-src
 	signoff run signoff/ppmr_rx_eco3.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/power_function -j $(THREADS)
 	$(MAKE) r20-design

@@ -102,9 +102,9 @@ proc sdc_items {file} {
             continue
         }
         set command [string trim [regsub -all {\\\n\s*} $command " "]]
-        if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $command -> sibling]} {
+        if {[regexp {^source \[file join \[file dirname \[info script\]\] ([^\[\]]+)\]$} $command -> sibling]} {
             lappend items [list comment [concat $comments [list "# common to the three modes"]]]
-            lappend items {*}[sdc_items [file join [file dirname $file] $sibling]]
+            lappend items {*}[sdc_items [file join [file dirname $file] {*}$sibling]]
         } else {
             lappend items [list command $command $comments]
         }

@@ -94,7 +94,7 @@ R20_SIGNOFF := build/signoff/ppmr_rx_100mhz
 R20_SIGNOFF_80 := build/signoff/ppmr_rx_r20_80mhz
 R20_CHECKS := $(R20_DIR)/checks
 .PHONY: signoff-r20 r20-reports
-signoff-r20: $(R20_PNR)/8_eco.gds $(R20_DIR)/design.json $(POWER_ECO_SRC)/design.json $(R20_SYN)/ppmr_rx.v
+signoff-r20: $(R20_PNR)/8_eco.gds $(R20_DIR)/design.json $(POWER_ECO_SRC)/design.json $(R20_SYN)/ppmr_rx.v $(POWER_ECO_WAIVERS)
 	status=0; \
 	signoff run signoff/ppmr_rx_100mhz.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/ppmr_rx_r20_80mhz.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -115,7 +115,7 @@ signoff-r20: $(R20_PNR)/8_eco.gds $(R20_DIR)/design.json $(POWER_ECO_SRC)/design
 	FLOW_GRADE=$(R20_GRADE) PNR_DIR=$(R20_PNR) SYN_DIR=$(R20_SYN) $(MAKE) check-shift-paths SHIFT_CHECK_DB=$(R20_PNR)/8_eco.odb \
 	  || status=1; \
 	FLOW_GRADE=$(R20_GRADE) $(MAKE) handoff HANDOFF_DB=$(R20_PNR)/8_eco.odb HANDOFF_DIR=build/handoff_r20 \
-	  HANDOFF_CHAINS=$(R20_PNR)/scan_chains.txt || status=1; \
+	  HANDOFF_CHAINS=$(R20_PNR)/scan_chains.txt HANDOFF_WAIVERS=$(POWER_ECO_WAIVERS) || status=1; \
 	$(MAKE) r20-reports || status=1; \
 	$(MAKE) r20-faults || status=1; \
 	exit $$status
@@ -181,3 +181,11 @@ r20-ci-place: $(R20_PNR)/4_place.odb
 
 r20-equiv: $(R20_PNR)/4_place.odb $(POWER_ECO_SRC)/design.json
 	$(MAKE) equiv EQ_NETLIST=$(R20_PNR)/4_place.v RTL_FILES="$(POWER_ECO_RTL_FILES)" EQ_DIR=$(R20_DIR)/eq
+
+# layout picture of release 2.0 for the documents
+r20-picture: doc/images/ppmr_rx_r20_layout.png
+doc/images/ppmr_rx_r20_layout.png: $(R20_PNR)/8_eco.odb flow/picture.tcl
+	mkdir -p $(@D)
+	PNR_DIR=$(R20_PNR) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(R20_PNR)/logs/picture.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	test -s $@

@@ -38,7 +38,12 @@ def replace_once(text, old, new):
 # that moves the slacks, and a port left without an output delay
 sdc = read("constraints/ppmr_rx_func_ss_100C_1v60.sdc")
 sdc = replace_once(sdc, "[get_ports met_ready]", "[get_ports met_redy]")
-sdc = replace_once(sdc, "set_clock_uncertainty -setup 0.375", "set_clock_uncertainty -setup 0.875")
+# the smp uncertainty of either grade, half a nanosecond wider
+smp_uncertainty = re.search(r"set_clock_uncertainty -setup (\d+\.\d+) \[get_clocks \{smp_clk smp_clk_gen\}\]", sdc)
+if smp_uncertainty is None:
+    raise SystemExit("faults: no setup uncertainty of smp_clk found")
+wider = f"{float(smp_uncertainty.group(1)) + 0.5:.3f}"
+sdc = replace_once(sdc, smp_uncertainty.group(0), smp_uncertainty.group(0).replace(smp_uncertainty.group(1), wider))
 rest = " ".join(f"hrdata[{bit}]" for bit in range(1, 32))
 sdc = sdc.replace("[get_ports {hreadyout hresp hrdata[*]}]", f"[get_ports {{hreadyout hresp {rest}}}]")
 sdc += "\n# no path\nset_false_path -from [get_ports hclk] -to [get_ports {scan_out[0]}]\n"
