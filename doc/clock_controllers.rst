@@ -63,7 +63,8 @@ the controller then counts the rising edges of its own fast clock:
 Each pulse is one high phase of the fast clock. Where the start falls in the
 setup window of the first synchronizer flop, every step moves one edge later.
 The first pulse thus comes 5 to 6 fast periods after the start (62.5 to 75 ns
-on smp_clk, 66.7 to 80 ns on dec_clk), or one period later.
+on smp_clk in the 80 MHz grade and 50 to 60 ns in the 100 MHz grade, 66.7 to
+80 ns on dec_clk in both), or one period later.
 
 Example: two smp pulses, dec idle
 =================================
@@ -107,7 +108,8 @@ The counts are scan-loaded as BURST = 0x2 (smp 2, dec 0).
      - 0
      - low
      - smp_clk_gen gives two pulses on the 6th and 7th smp_clk rising edges
-       after the fall, 12.5 ns apart and each as wide as smp_clk's high
+       after the fall, one smp_clk period apart (12.5 ns, or 10 ns in the
+       100 MHz grade) and each as wide as smp_clk's high
        phase. The first launches from the shifted state and the second
        captures at full rate. dec_clk_gen stays low.
    * - 6

@@ -27,7 +27,11 @@ CK, before any layout was made (PG-1 to PG-12). The plan of release 1.5's
 clock insertion ECO was read against the requirements, :doc:`plan`,
 :doc:`clock_controllers` and rows SR-1, CT, CK and PG, together with the
 stage's scripts, the check configuration and the measurements of a first
-run of the stage (IN-1 to IN-12).
+run of the stage (IN-1 to IN-12). The plan of release 2.0, the 100 MHz
+grade, was read against the requirements, the limits of both grades,
+:doc:`plan`, :doc:`clock_controllers` and rows SR, CT, CK, PG and IN,
+before the grade's layout existed, with release 1.5's layout re-timed at
+10 ns on our extraction as its test case (GR-1 to GR-8).
 
 .. list-table::
    :header-rows: 1
@@ -697,9 +701,13 @@ run of the stage (IN-1 to IN-12).
        (0.530 ns at clock_hub_smp_0_net).
      - minor
      - The fault case runs func and capture and needs the dec insertion to
-       fail in both. The sign-off branch has no bad input, since release
-       1.4 meets it; this is stated in the record with the transition miss.
-     - ``make eco-insertion-clock-fault``
+       fail in both. No release puts dec over 3.40 ns on sign-off's
+       parasitics, so the sign-off branch is seen failing on release 1.2's
+       database with its own SPEF (read order of metric buffer macro 0
+       +0.023 ns, dec tree transition 0.664 ns, skew growth, ungated SRAM
+       clock pins). Its 3.40 ns insertion bound itself has not been seen
+       failing.
+     - ``make eco-insertion-clock-fault``, ``make check-clocks-signoff-fault``
    * - IN-5
      - Three figures of the plan do not match the first run: macro 1's clk1
        is 3.402 ns, not under 3.40; the moved pin gains 101 ps (sign-off)
@@ -734,8 +742,10 @@ run of the stage (IN-1 to IN-12).
        after the clearance that no fill is left within it.
        ``make eco-insertion-faults`` plants a fill square over the dec root
        and a short to a routed wire and needs both found. The held-wire
-       check has still not been seen failing.
-     - ``make eco-insertion-faults``
+       check runs unchanged on a reroute whose router call then adds a stub
+       to a held net or removes its wire, and stops on both. It is not seen
+       catching a wire that a real router moved.
+     - ``make eco-insertion-faults``, ``make check-held-wire-faults``
    * - IN-9
      - The setup and hold goals were rounded 0.1 ps loose.
      - note
@@ -751,11 +761,86 @@ run of the stage (IN-1 to IN-12).
      - The clock check does not confirm that the sign-off parasitics it
        reads belong to the checked layout.
      - note
-     - Not covered; each target passes its own release's folder.
-     - none
+     - With sign-off's SPEF the check extracts the checked layout with the
+       corner's rules and the kit's cut resistances and needs every routed
+       net in the SPEF with the same pins and totals within 0.5%. Release
+       1.4's SPEF on release 1.5's layout fails on 26 nets.
+     - ``make check-clocks-spef-fault``
    * - IN-12
      - The stage lays the whole fill again, so the GDS differs everywhere,
        and [frozen] does not look at fill.
      - note
      - Stated in the record; sign-off's DRC and LVS run on the new GDS.
      - sign-off drc, lvs
+   * - GR-1
+     - The grade's first flow laid fill 1.5 um from wires on their own
+       layer (3 um stock), which the plan did not state. Release 1.5's
+       layout with its fill laid again that way gives dec 3.431 ns against
+       3.402 ns, 19 ps inside the 3.45 ns target.
+     - moderate
+     - The stock 3 um stays. On the grade's first layouts 1.5 um also cost
+       the capture-mode reset path 0.42 ns under the data-path check's
+       grounded bound. Spacing fill by each path's slack was not built.
+     - ``make check-clocks CLOCK_TARGETS=release_2_0``,
+       ``make check-datapath``
+   * - GR-2
+     - Setup repair in the ECO rounds used no margin on an extraction
+       without fill, and the fill came afterwards with no repair behind it.
+       On release 1.5's layout at 10 ns the fill takes up to 40 ps from the
+       285 endpoints within 0.5 ns of failing.
+     - moderate
+     - Every repair of the grade keeps 0.45 ns of setup to spare, and the
+       data-path check times the final database with the fill, bounded by
+       grounded fill for late paths.
+     - ``make check-datapath``, ss and ff, every mode
+   * - GR-3
+     - The plan's -1.19 ns came from sign-off's parasitics. Our extraction
+       of release 1.5 at 10 ns gives -1.331 ns with 233 failing endpoints,
+       and the placement estimate is optimistic by 0.19 ns per endpoint
+       (median). Tree and global-route repair used no setup margin.
+     - moderate
+     - The plan quotes release 1.5 at 10 ns on our extraction, and the
+       grade's repairs keep 0.45 ns to spare (GR-2).
+     - runs/21, figures per stage on the estimate and on our extraction
+   * - GR-4
+     - Every loop stage from E10 to E13 fails at 10 ns on release 1.5's
+       layout (integrator -1.17 ns, cross products -1.14 ns, frequency word
+       -0.93 ns), and the plan had no course if layout could not close them.
+     - moderate
+     - The plan states that the grade closes by synthesis and layout alone,
+       and that a further loop stage would be a change of function with its
+       own interface, model, bench and review. The grade's synthesis and
+       placement leave the tracker within 0.05 ns of the clock before
+       repair.
+     - sign-off setup at ss; the loop-bound assertion in ``ppmr_rx``
+   * - GR-5
+     - sample_valid reaches the framing flops through eleven cells, with
+       0.180 ns of slack on release 1.5's layout at 10 ns, where the plan
+       budgets registers at the pins.
+     - moderate
+     - The plan budgets the framing path (about 3.8 ns of logic and wire),
+       and the grade's setup margin covers these endpoints.
+     - sign-off port budgets and setup, func and capture
+   * - GR-6
+     - The half-cycle read budget of 3.9 ns was 0.7 ns high: it left out
+       the read order (0.60 ns) and the capture register's setup, and
+       derated the clock to data twice.
+     - minor
+     - The plan gives about 3.2 ns, of which the paths use 0.64 ns.
+     - sign-off setup on the read paths, ss
+   * - GR-7
+     - The plan kept 13.333 ns wherever smp_clk is not involved, but the
+       grade's constraints bound both domain resets at 10.0 ns, and in
+       capture dec_rst_n crosses the block to the lower macro row.
+     - minor
+     - The 80 MHz constraints bound both resets by the smp period, so the
+       grade bounds them by 10.0 ns, and the plan says so. The path is held
+       to it by the setup margin (GR-2).
+     - sign-off slack and ``make check-datapath``, capture mode
+   * - GR-8
+     - The controller programming note and the plan's clocking table gave
+       80 MHz times only.
+     - minor
+     - Both give the grade's times (first pulse 50 to 60 ns after scan_en
+       falls, pulses 10 ns apart).
+     - ``make check-clock-ctrl-r20`` on the grade's final netlist

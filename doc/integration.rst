@@ -9,6 +9,115 @@ The smp and dec clocks pass through the block's own clock controllers, which
 give the at-speed capture bursts, and the insertion figures below count from
 the clock pins through them.
 
+Release 2.0, the 100 MHz grade
+==============================
+
+Release 2.0 runs release 1.5's function with smp_clk at 100 MHz. It is a new
+layout from synthesis on, made for the grade's constraints. It keeps release
+1.5's outline and its pins in the same order (``make check-dropin`` compares
+the two layouts), so either grade drops into the same place in the spine. A
+second sign-off configuration judges the same database against the 80 MHz
+limits, so that one layout can serve both grades. dec_clk, hclk and
+test_clk keep their frequencies, and the registers, reset behaviour and cycle
+counts are those of :doc:`ppmr_rx interfaces <interface>`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 80 MHz grade
+     - 100 MHz grade
+   * - smp_clk period
+     - 12.5 ns
+     - 10.0 ns
+   * - Sample rate
+     - 640 MS/s
+     - 800 MS/s
+   * - Symbol rate
+     - 4 Msymbols/s
+     - 5 Msymbols/s
+   * - FREQ_INIT and FREQ_WORD, 1 LSB
+     - 9765.625 Hz
+     - 12207.03125 Hz
+   * - Loop bandwidth, reset gains, pulse of 26 LSB
+     - 0.92 kHz
+     - 1.15 kHz
+   * - Loop bandwidth, KP_SHIFT 2, KI_SHIFT 3, pulse of 26 LSB
+     - 27.6 kHz
+     - 34.5 kHz
+   * - smp_clk setup uncertainty
+     - 0.375 ns
+     - 0.300 ns
+   * - Functional and capture constraints
+     - ``ppmr_rx_func.sdc``, ``ppmr_rx_capture.sdc``
+     - the same names under ``constraints/grade_100mhz/``
+   * - SRAM power at full activity, by the specification
+     - 9 mW a macro
+     - 11.25 mW a macro
+
+The bandwidth and the frequency word scale are derived in :doc:`ppmr_rx
+interfaces <interface>`, section Speed grades. The loop gains count per
+symbol, so the same LOOP_GAIN gives a 1.25 times wider loop in the 100 MHz
+grade. Software that sets FREQ_INIT from a frequency in Hz must use the
+grade's LSB.
+
+For an integrator the grades differ in these points only:
+
+- The smp_clk period, and with it the constraints of func and capture mode
+  and the timing models of the hand-off. The sample bus keeps its 5.0 ns
+  input delay, which leaves the block 5.0 ns of the cycle from its pins to
+  its input registers where it had 7.5 ns.
+- The capture bursts of the smp controller come at the functional rate, so
+  10 ns apart in the 100 MHz grade. The tester's smp_clk must run at 100 MHz
+  during capture.
+- Power, since the smp domain and the slot buffer switch 1.25 times as
+  often. The metric buffer stays on dec_clk.
+- The scan chains are stitched on release 2.0's own placement, so patterns
+  come from its own chain file. The chain domains and scan ports are
+  unchanged.
+
+The DROP_COUNT bound of :doc:`ppmr_rx interfaces <interface>` (a read 12 hclk
+cycles after CONFIG_BUSY falls sees the clear) still holds at 100 MHz,
+because the fresh snapshot then arrives within 10 + 180 + 60 - 40 = 210 ns.
+
+The controller netlist simulation runs at either period.
+``make check-clock-ctrl-r20`` runs it on release 2.0's final netlist with
+smp_clk at 10 ns. Run on release 1.5's final netlist
+(``R20_NETLIST=build/pnr/12_eco_insertion.v``) it gives exactly the
+programmed 1 or 2 smp pulses, 10.000 ns apart, and none in the idle domain.
+
+Release 2.0's measured figures
+------------------------------
+
+The figures below are to be taken from release 2.0's sign-off runs, with
+the 100 MHz and the 80 MHz configurations on the same database. Until those
+runs are made, each entry reads "not yet run".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 100 MHz sign-off
+     - 80 MHz sign-off
+   * - Verdict
+     - not yet run
+     - not yet run
+   * - Worst setup slack, func, ss (ns)
+     - not yet run
+     - not yet run
+   * - Worst hold slack, func, ff (ns)
+     - not yet run
+     - not yet run
+   * - Insertion, smp_clk and dec_clk, latest sink, ss (ns)
+     - not yet run
+     - not yet run
+   * - Power on the workload (mW)
+     - not yet run
+     - not yet run
+   * - Static IR drop, worst rail (%)
+     - not yet run
+     - not yet run
+
 Release 1.5
 ===========
 

@@ -12,6 +12,11 @@ clears the drop count (`Clearing DROP_COUNT`_). In release 1.1 that write
 got an ERROR response and had no effect. Ports, the other registers and the
 timing are unchanged. Text that release 1.2 changed is marked (1.2).
 
+Release 2.0 is the 100 MHz speed grade of the same function, with smp_clk at
+100 MHz. Every port, register and cycle count in this document holds for
+both grades, and only the figures in time and in Hz change (`Speed
+grades`_).
+
 Ports
 =====
 
@@ -27,7 +32,7 @@ Ports
      - in
      - 1
      -
-     - sample clock, 80 MHz
+     - sample clock, 80 MHz (100 MHz in the 100 MHz grade)
    * - dec_clk
      - in
      - 1
@@ -367,6 +372,72 @@ is less than 12 hclk cycles.
        cleared in part.
    * - DROP_COUNT write with hsize other than 3'b010, or to 0x029 to 0x02B
      - ERROR, with no clear and no change to CONFIG_BUSY.
+
+Speed grades
+============
+
+The two grades differ only in the smp_clk frequency. A slot still takes one
+cycle and a symbol 20 cycles, so the sample rate, the symbol rate and every
+figure that is counted in smp_clk cycles and quoted in time or in Hz scale by
+1.25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 80 MHz grade
+     - 100 MHz grade
+   * - smp_clk period
+     - 12.5 ns
+     - 10.0 ns
+   * - Sample rate (8 samples a cycle)
+     - 640 MS/s
+     - 800 MS/s
+   * - Symbol rate
+     - 4 Msymbols/s
+     - 5 Msymbols/s
+   * - FREQ_INIT and FREQ_WORD, 1 LSB
+     - 9765.625 Hz
+     - 12207.03125 Hz
+   * - Frequency loop, 20-cycle bound
+     - 250 ns
+     - 200 ns
+   * - Loop bandwidth, reset gains (KP_SHIFT 4, KI_SHIFT 8)
+     - 0.92 kHz
+     - 1.15 kHz
+   * - Loop bandwidth, KP_SHIFT 2, KI_SHIFT 3
+     - 27.6 kHz
+     - 34.5 kHz
+
+The frequency word counts in units of 2^-16 cycles per sample, so one LSB is
+the sample rate divided by 65,536. The word wraps modulo 2^16, and words from
+0x8000 up act as negative offsets. For example, FREQ_INIT = 0xFE20 (-480)
+removes a residual carrier 4.69 MHz below nominal in the 80 MHz grade, and
+5.86 MHz below nominal in the 100 MHz grade.
+
+The loop gains act once per symbol, so the loop bandwidth is a fixed fraction
+of the symbol rate and grows by 1.25 in the 100 MHz grade with the same
+LOOP_GAIN. The gains are powers of two, so the 80 MHz grade's bandwidth in Hz
+cannot be set exactly in the 100 MHz grade.
+
+The bandwidths in the table are calculated, not measured, for SEGMENTS = 4
+and a pulse of amplitude A = 26 LSB of the 6-bit samples. A residual
+frequency of d LSB turns the pulse by 2 pi d / 65536 per sample. Each 2-sample
+segment sum has a magnitude of about 2 A 127 / 8, and the three cross
+products give, after the 10-bit shift,
+
+    e = Kd d,   Kd = 3 (31.75 A)^2 4 pi / (65536 * 1024) = 5.66e-4 A^2
+
+which is 0.38 for A = 26. The frequency word then moves by
+2^-KP_SHIFT e at once and by 2^-KI_SHIFT e a symbol through the integrator,
+and the new word is in use from the next symbol. This loop is close to first
+order, with a -3 dB bandwidth of
+
+    B = Kd 2^-KI_SHIFT / (1 + Kd 2^-KP_SHIFT) * symbol rate / (2 pi)
+
+which the table evaluates with Kd = 0.38. Kd follows the pulse energy, so B
+does too: at A = 20 it is about 0.6 times the table's figure, and at A = 30
+about 1.3 times.
 
 Resets
 ======

@@ -364,9 +364,9 @@ Clocking
      - capture
    * - smp_clk
      - pin
-     - 12.5 ns
+     - 12.5 ns (10 ns in the 100 MHz grade)
      - unused
-     - 12.5 ns
+     - 12.5 ns (10 ns in the 100 MHz grade)
    * - smp_clk_gen
      - u_smp_ctrl output
      - from smp_clk
@@ -916,3 +916,125 @@ when it is not, each against release 1.4's figures from the same
 extraction (hclk on ours against release 1.4 with its fill cleared). On
 release 1.4's database it fails on our extraction (dec 3.656 ns in func
 and capture, and the smp tree transition, 0.530 ns).
+
+Release 2.0: the 100 MHz grade
+------------------------------
+
+Release 2.0 is a new layout of release 1.5's function for a 100 MHz speed
+grade, smp_clk at 10.0 ns. A slot is still eight samples and one cycle, so
+the converter delivers 800 MS/s and the block 5 Msymbols/s. dec_clk, hclk,
+test_clk, the port budgets, skew, insertion, scan and the outline are those
+of the 80 MHz grade. The die, core, pins, macro placement and power grid
+pins equal release 1.5's, so either grade fits the same place in the chip,
+and the same database also signs off at 80 MHz. The RTL is release 1.4's
+patched copy, which release 1.5 uses, and the frequency loop keeps its 15
+cycles. The frequency word counts in fractions of a cycle per sample, so its
+scale in Hz and the loop bandwidth in Hz rise by 25% (:doc:`interface`).
+
+Budgets at 10 ns
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 80 MHz
+     - 100 MHz
+   * - smp setup uncertainty
+     - 0.375 ns
+     - 0.300 ns
+   * - sample inputs to their first registers (5.0 ns input delay, less
+       uncertainty)
+     - 7.1 ns
+     - 4.7 ns
+   * - half-cycle SRAM read, wire and buffers
+     - about 4.4 ns
+     - about 3.2 ns
+   * - crossing and reset bounds that take the smp period
+     - 12.5 ns
+     - 10.0 ns
+   * - frequency loop, 15 of 20 smp edges
+     - 187.5 ns
+     - 150 ns
+   * - SRAM power at full activity, per macro
+     - 9 mW
+     - 11.25 mW
+
+The half-cycle read leaves the wire and buffers what the half period keeps
+after the read order, the clock to data, the capture register's setup and
+the uncertainty. On release 1.5's layout re-timed at 10 ns that is 5.0 ns
+less 0.60 ns of read order (review SR-1), about 0.44 ns of clock to data,
+0.50 ns of setup (sdfxtp_1 at ss) and 0.30 ns, so about 3.2 ns, of which
+the paths use 0.64 ns. The sample framing flops are not at the pins:
+sample_valid and sample_start pass the enable and counter logic, about
+3.8 ns of logic and wire after the uncertainty, the setup of 0.68 ns and
+the capture clock's offset from the mean arrival. The 80 MHz constraints
+bound both domain resets and every crossing that involves smp_clk by the
+smp period, the shorter of the two periods, so the grade bounds them by
+10.0 ns, dec_rst_n included. Its path crosses the block from the west pins
+to the lower macro row. The hclk to dec bound stays 13.333 ns.
+
+Measured first
+~~~~~~~~~~~~~~
+
+Release 1.5's own layout, re-timed at 10 ns on our extraction of the drawn
+layout, misses setup by 1.400 ns at ss with 234 failing endpoints: tracker
+93 (integrator, cross products, discriminator and frequency word, so every
+loop stage from E10 to E13), derotator multiply 90, slot energy 38 and
+decision 13. No SRAM read, controller or port path fails. Synthesis for
+10 ns of the same RTL gives 15,441 cells (2,957 registers), and placed in
+release 1.5's floorplan with the kit's cut resistances its paths are within
+0.05 ns of the clock by the placement estimate with ideal clocks (96
+endpoints within 0.5 ns: tracker 50, derotator 28, decision 10, slot energy
+8). Synthesis and repair therefore close the grade, and no stage is added
+to the loop or at a port. Were a loop stage needed, it would change the
+function and need its own interface, model, bench and review.
+
+The flow
+~~~~~~~~
+
+The grade runs the flow's own scripts from synthesis to GDS with the
+settings of ``flow/grade_100mhz.tcl`` over the stock ones
+(``make r20-gds``), and builds in what releases 1.1 to 1.5 learned, so that
+the layout needs no clock or power ECO.
+
+- Synthesis reads the grade's functional constraints.
+- The floorplan keeps release 1.5's core of 3,055.32 x 1,528.64 um rather
+  than sizing it from the cell area, so the macro rows, pins and power grid
+  come out the same.
+- Each SRAM's read-data capture registers are held within 60 um of the
+  macro's north edge, where dout1 leaves. Left free, the placer spread
+  metric buffer macro 0's over 1,500 um toward their loads, and the region
+  net that clocks them with the macro's clk1 wire drove its gates with a
+  0.81 ns edge.
+- Every stage's parasitics take the kit's cut resistances (release 1.5).
+- The SRAM port clock gates of release 1.4 are the last cell before each
+  macro clock pin and stand beside it. Each clk1 read buffer stands next to
+  the pin of its region net nearest its gate (release 1.5), and read order
+  stages go ahead of the gate. The read order margin of the tree step is
+  0.06 ns, not 0.08 ns: with 0.08 ns it slowed read wires by delay cells
+  that cost dec 0.2 ns at the slow corner for 0.06 ns at the fast one.
+- A dec region whose loads lie more than 1,200 um from the hub (the clk0
+  gates of lower-row macros 0 and 1) stands half way to them on a trunk
+  buffer of its own, and the dec trunk's repeater stands half way along it,
+  so that no tree net reaches its loads with an edge over 0.5 ns.
+- Repair keeps 0.45 ns of setup to spare, for the metal fill that the
+  flow's parasitics leave out.
+- Fill keeps the stock 3 um from wires and is cleared 1 um from clock wires
+  on the layers above and below (release 1.5). Fill 1.5 um from wires was
+  tried, and cost the capture-mode reset path 0.42 ns under the grounded
+  bound of the data-path check and dec insertion 29 ps (review GR-1), so
+  spacing by each path's slack was not pursued.
+
+Targets
+~~~~~~~
+
+Sign-off passes at both grades on one database. ``make check-clocks``
+passes in its specification configuration and with release 2.0's targets
+on both extractions: smp and dec insertion at most 3.45 ns on our
+extraction of the drawn layout and 3.40 ns on sign-off's, hclk at most
+3.0 ns, tree pins at most 0.50 ns at ss, SRAM clock pins at most 150 ps at
+tt, read order +0.05 ns or more at ss and ff. ``make check-datapath``
+times setup and hold at ss and ff in every mode with the fill as laid,
+bounded by grounded fill for late paths and no fill for early ones.
+``make check-dropin`` compares the DEF with release 1.5's.
