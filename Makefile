@@ -175,6 +175,7 @@ early: $(PNR_DIR)/4_place.odb
 # figures to runs/signoff.csv.
 signoff:
 	status=0; \
+	$(MAKE) release-1-4-tables || status=1; \
 	$(MAKE) signoff-eco-insertion || status=1; \
 	$(MAKE) signoff-r20 || status=1; \
 	$(MAKE) check-capture || status=1; \
@@ -225,6 +226,18 @@ include tests/dropin.mk
 include tests/eco_faults.mk
 # proof that the FIFO write pointer's reset changes no port
 include tools/fifo_reset.mk
+
+# Release 1.5's tables compare its trees and nets with release 1.4's, so
+# release 1.4's sign-off parasitics, clock stage table and net list are made
+# first, without signing release 1.4 off again.
+.PHONY: release-1-4-tables
+release-1-4-tables: $(PNR_DIR)/$(POWER_ECO_OUTPUT).gds
+	signoff run signoff/ppmr_rx_eco3.toml --only parasitics -j $(THREADS) --out $(POWER_ECO_SIGNOFF)
+	$(MAKE) eco-power-stages
+	mkdir -p $(POWER_ECO_EXTRACTION)
+	CHECKPOINT=$(PNR_DIR)/$(POWER_ECO_OUTPUT).odb NETS_TABLE=$(POWER_ECO_EXTRACTION)/nets.txt \
+	  $(PNR_RUN) flow/extraction_nets.tcl > $(POWER_ECO_EXTRACTION)/nets.log 2>&1 || { tail -n 5 $(POWER_ECO_EXTRACTION)/nets.log; exit 1; }
+	test -s $(POWER_ECO_EXTRACTION)/nets.txt
 
 # Continuous integration, the README's test command: the function checks
 # with mutants and coverage of release 1.5's RTL at 80 MHz and its bench at

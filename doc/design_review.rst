@@ -31,7 +31,9 @@ run of the stage (IN-1 to IN-12). The plan of release 2.0, the 100 MHz
 grade, was read against the requirements, the limits of both grades,
 :doc:`plan`, :doc:`clock_controllers` and rows SR, CT, CK, PG and IN,
 before the grade's layout existed, with release 1.5's layout re-timed at
-10 ns on our extraction as its test case (GR-1 to GR-8).
+10 ns on our extraction as its test case (GR-1 to GR-8). The grade's
+layout, its flow changes and its record were read the same way once the
+layout existed (GR-9 to GR-12).
 
 .. list-table::
    :header-rows: 1
@@ -844,3 +846,53 @@ before the grade's layout existed, with release 1.5's layout re-timed at
      - Both give the grade's times (first pulse 50 to 60 ns after scan_en
        falls, pulses 10 ns apart).
      - ``make check-clock-ctrl-r20`` on the grade's final netlist
+   * - GR-9
+     - The far-region rule misses lower-row metric buffer macro 1's clk0
+       gate. It lies 1,487 um from the dec hub, 13 um inside the 1,500 um
+       reach, so its region buffer stays at the hub and drives a 1,547 um
+       net whose edge, 0.495 ns on sign-off's parasitics, is the dec tree's
+       worst against the 0.50 ns target. The record and the plan first
+       described two far regions.
+     - moderate
+     - Not changed in release 2.0: the layout meets the target, and moving
+       macro 1's region puts a fifth load on the dec root, whose edge is
+       0.482 ns on our extraction. A rule by the edge that the region
+       buffer would drive, rather than a fixed reach, is left for a later
+       release. The record and the plan now describe the tree as built.
+     - ``make check-clocks CLOCK_TARGETS=release_2_0``, tree pins on both
+       extractions
+   * - GR-10
+     - The far-region rule acts only where a domain has no more than
+       ``clock_direct_regions`` (24) regions, and dec has exactly 24. One
+       more region, from a small netlist or placement change, sends dec to
+       the hub-buffer branch, which ignores the reach with no message; with
+       regions among their loads layout e had its latest dec register at
+       3.579 ns.
+     - moderate
+     - Not changed in release 2.0, whose tree is as checked. The tree step
+       should fail where a grade sets a reach and a domain takes the
+       hub-buffer branch.
+     - none yet; the clock check on each new layout
+   * - GR-11
+     - Every stage of every release sources the file that FLOW_GRADE names
+       in the environment, and the stamps of releases 1.1 to 1.5 hash only
+       files. With FLOW_GRADE left set in the shell, ``make floorplan``
+       builds release 1.1 with the grade's settings and no message, and a
+       later run without it keeps that database.
+     - minor
+     - Not changed in release 2.0. The Makefile sets FLOW_GRADE only for
+       release 2.0's recipes, so ``make`` and ``make signoff`` from a
+       clean shell are not affected, and the release run's five DEFs of
+       releases 1.1 to 1.5 equal their records. The stages of releases 1.1
+       to 1.5 should run with the variable cleared, and the settings should
+       name the grade in each log.
+     - the release run's DEF hashes of releases 1.1 to 1.5 (runs/21)
+   * - GR-12
+     - The plan said that sign-off passes at both grades, where the record
+       gives the 100 MHz verdict as open, and the layout's first sign-off
+       runs ended FAIL on the record check alone, since they ran without
+       ``--record``.
+     - note
+     - The plan states the 100 MHz verdict as open with its reason, and the
+       release run signs off both configurations with ``--record``.
+     - ``make signoff``, runs/signoff.csv

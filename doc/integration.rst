@@ -89,9 +89,8 @@ programmed 1 or 2 smp pulses, 10.000 ns apart, and none in the idle domain.
 Release 2.0's measured figures
 ------------------------------
 
-The figures below are to be taken from release 2.0's sign-off runs, with
-the 100 MHz and the 80 MHz configurations on the same database. Until those
-runs are made, each entry reads "not yet run".
+From the release run of runs/21, on one database signed off under both
+configurations:
 
 .. list-table::
    :header-rows: 1
@@ -100,23 +99,115 @@ runs are made, each entry reads "not yet run".
      - 100 MHz sign-off
      - 80 MHz sign-off
    * - Verdict
-     - not yet run
-     - not yet run
+     - SIGNOFF OPEN: the locked bench's acquisition run, and the mutant and
+       coverage runs that it stops, are listed (signoff/pending)
+     - SIGNOFF PASS
    * - Worst setup slack, func, ss (ns)
-     - not yet run
-     - not yet run
-   * - Worst hold slack, func, ff (ns)
-     - not yet run
-     - not yet run
-   * - Insertion, smp_clk and dec_clk, latest sink, ss (ns)
-     - not yet run
-     - not yet run
-   * - Power on the workload (mW)
-     - not yet run
-     - not yet run
+     - +1.088
+     - +3.513
+   * - Worst setup slack, capture, ss (ns), the dec_rst_n recovery path
+     - +0.490
+     - +2.990
+   * - Worst hold slack, ff (ns)
+     - +0.112
+     - +0.112
+   * - Power on the workload (mW), of which SRAMs
+     - 115.68, 86.75
+     - 93.39, 69.43
    * - Static IR drop, worst rail (%)
-     - not yet run
-     - not yet run
+     - 0.055
+     - 0.055
+
+Insertion from each clock pin to the latest sink (registers and SRAM clock
+pins), in ns, on our extraction of the drawn layout (the kit's cut
+resistances, the fill as laid) and on sign-off's parasitics. In shift every
+domain runs on test_clk through its controller or the test multiplexer, and
+the specification sets no insertion limit there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Mode
+     - ss, ours
+     - ss, sign-off's
+     - tt, ours
+     - tt, sign-off's
+     - ff, ours
+     - ff, sign-off's
+   * - smp_clk
+     - func
+     - 3.364
+     - 3.301
+     - 1.823
+     - 1.827
+     - 1.202
+     - 1.209
+   * - smp_clk
+     - capture
+     - 3.364
+     - 3.301
+     - 1.823
+     - 1.827
+     - 1.202
+     - 1.209
+   * - dec_clk
+     - func
+     - 3.424
+     - 3.302
+     - 1.863
+     - 1.832
+     - 1.224
+     - 1.210
+   * - dec_clk
+     - capture
+     - 3.424
+     - 3.302
+     - 1.863
+     - 1.832
+     - 1.224
+     - 1.210
+   * - hclk
+     - func
+     - 2.043
+     - 1.992
+     - 1.085
+     - 1.072
+     - 0.714
+     - 0.709
+   * - test_clk
+     - capture
+     - 2.107
+     - 2.038
+     - 1.122
+     - 1.099
+     - 0.738
+     - 0.726
+   * - test_clk, to the smp tree
+     - shift
+     - 4.554
+     - 4.482
+     - 2.405
+     - 2.404
+     - 1.569
+     - 1.574
+   * - test_clk, to the dec tree
+     - shift
+     - 4.614
+     - 4.493
+     - 2.444
+     - 2.414
+     - 1.590
+     - 1.577
+   * - test_clk, to the hclk tree
+     - shift
+     - 2.107
+     - 2.038
+     - 1.122
+     - 1.099
+     - 0.738
+     - 0.726
+
 
 Release 1.5
 ===========

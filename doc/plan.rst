@@ -978,7 +978,9 @@ Measured first
 ~~~~~~~~~~~~~~
 
 Release 1.5's own layout, re-timed at 10 ns on our extraction of the drawn
-layout, misses setup by 1.400 ns at ss with 234 failing endpoints: tracker
+layout with the fill counted as ground (``make check-datapath``), misses
+setup by 1.400 ns at ss with 234 failing endpoints (-1.331 ns and 233 with
+the fill as laid, review GR-3): tracker
 93 (integrator, cross products, discriminator and frequency word, so every
 loop stage from E10 to E13), derotator multiply 90, slot energy 38 and
 decision 13. No SRAM read, controller or port path fails. Synthesis for
@@ -1014,10 +1016,13 @@ the layout needs no clock or power ECO.
   stages go ahead of the gate. The read order margin of the tree step is
   0.06 ns, not 0.08 ns: with 0.08 ns it slowed read wires by delay cells
   that cost dec 0.2 ns at the slow corner for 0.06 ns at the fast one.
-- A dec region whose loads lie more than 1,200 um from the hub (the clk0
-  gates of lower-row macros 0 and 1) stands half way to them on a trunk
-  buffer of its own, and the dec trunk's repeater stands half way along it,
-  so that no tree net reaches its loads with an edge over 0.5 ns.
+- A dec region whose loads lie more than 1,500 um from the hub stands half
+  way to them on a trunk buffer of its own, and the dec trunk's repeater
+  stands half way along it, so that no tree net reaches its loads with an
+  edge over 0.5 ns. In release 2.0 that is the clk0 gate of lower-row macro
+  0 alone (2,173 um); macro 1's (1,487 um) stays on a region buffer at the
+  hub, with the tree's worst edge, 0.495 ns on sign-off's parasitics
+  (review GR-9).
 - Repair keeps 0.45 ns of setup to spare, for the metal fill that the
   flow's parasitics leave out.
 - Fill keeps the stock 3 um from wires and is cleared 1 um from clock wires
@@ -1029,7 +1034,10 @@ the layout needs no clock or power ECO.
 Targets
 ~~~~~~~
 
-Sign-off passes at both grades on one database. ``make check-clocks``
+Sign-off is judged at both grades on one database. At 100 MHz the locked
+bench's acquisition run fails (it pairs two register reads 60 ns apart as
+one status update), so that grade stays open with the run listed, and the
+same database signs off at 80 MHz. ``make check-clocks``
 passes in its specification configuration and with release 2.0's targets
 on both extractions: smp and dec insertion at most 3.45 ns on our
 extraction of the drawn layout and 3.40 ns on sign-off's, hclk at most

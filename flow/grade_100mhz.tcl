@@ -16,10 +16,11 @@ set kit_cut_resistances 1
 
 # clock tree
 # A region whose loads lie further than this from the hub (um) stands half
-# way to them on a trunk buffer of its own. The SRAM clk0 gates of macros 0
-# and 1 in the lower row are 2,200 and 1,600 um from the dec hub, and one
-# buffer there drove them with a 0.63 ns edge; a repeater behind that buffer
-# cost 0.5 ns.
+# way to them on a trunk buffer of its own. The SRAM clk0 gate of macro 0 in
+# the lower row is about 2,200 um from the dec hub, and one buffer there
+# drove it with a 0.63 ns edge; a repeater behind that buffer cost 0.5 ns.
+# With 1,200 um five regions left the hub and the dec root's edge reached
+# 0.54 ns.
 set clock_region_reach 1500.0
 # The dec trunk's one repeater stands half way, not 600 um before the hub,
 # so that the root's 1,800 um wire no longer reaches the repeater with a
