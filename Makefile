@@ -231,7 +231,7 @@ include tools/fifo_reset.mk
 # release 1.4's sign-off parasitics, clock stage table and net list are made
 # first, without signing release 1.4 off again.
 .PHONY: release-1-4-tables
-release-1-4-tables: $(PNR_DIR)/$(POWER_ECO_OUTPUT).gds
+release-1-4-tables: $(PNR_DIR)/$(POWER_ECO_OUTPUT).gds $(POWER_ECO_SRC)/design.json
 	signoff run signoff/ppmr_rx_eco3.toml --only parasitics -j $(THREADS) --out $(POWER_ECO_SIGNOFF)
 	$(MAKE) eco-power-stages
 	mkdir -p $(POWER_ECO_EXTRACTION)

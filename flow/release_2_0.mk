@@ -124,7 +124,7 @@ signoff-r20: $(R20_PNR)/8_eco.gds $(R20_DIR)/design.json $(POWER_ECO_SRC)/design
 # SPEF cases need sign-off's parasitics of releases 1.2 and 1.4, which
 # make signoff no longer signs off, so they are extracted here.
 .PHONY: r20-faults
-r20-faults:
+r20-faults: $(ECO_SRC)/design.json $(POWER_ECO_SRC)/design.json
 	status=0; \
 	signoff run signoff/ppmr_rx_eco1.toml --only parasitics -j $(THREADS) --out $(CLOCK_FAULT_SIGNOFF_SPEF) || status=1; \
 	signoff run signoff/ppmr_rx_eco3.toml --only parasitics -j $(THREADS) --out $(CLOCK_FAULT_OTHER_SPEF) || status=1; \
