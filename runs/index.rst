@@ -212,3 +212,14 @@ Overflow is global routing's, DRC the router's markers and the kit deck's.
      - 1 cell moved, 37,242 fill shapes cleared; dec insertion 3.402 ns
        (flow's extraction), 3.370 ns (sign-off's); density under the
        kit's minimum (open)
+   * - 21 release 2.0, the 100 MHz grade laid anew
+     - f449a85
+     - sign-off of releases 1.5 and 2.0 (both grades), GDS, hand-off
+     - +0.490 (sign-off, 100 MHz, capture); +0.097 with the fill (ours)
+     - 0
+     - +0.112
+     - 23 tracks (global route)
+     - 0
+     - 22,458 cells placed, 48.6%; dec insertion 3.302 ns (sign-off's),
+       3.424 ns (ours); 115.68 mW at 100 MHz; 100 MHz OPEN on the locked
+       bench's acquisition run

@@ -13,6 +13,20 @@ ppmr_rx,setup_slack_ns,1.23936
 ppmr_rx,synth_cells,14287
 ppmr_rx,timed_endpoints,19659
 ppmr_rx,wire_length_um,1.52891e+06
+ppmr_rx_100mhz,bench_msymbols_per_s,5
+ppmr_rx_100mhz,cell_area_um2,236598
+ppmr_rx_100mhz,core_area_um2,4.67048e+06
+ppmr_rx_100mhz,die_area_um2,4.76835e+06
+ppmr_rx_100mhz,excepted_endpoints,7153
+ppmr_rx_100mhz,exceptions,30
+ppmr_rx_100mhz,hold_slack_ns,0.112318
+ppmr_rx_100mhz,max_delays_ns,43.333
+ppmr_rx_100mhz,period_ns,10
+ppmr_rx_100mhz,power_mw,115.681
+ppmr_rx_100mhz,setup_slack_ns,0.490046
+ppmr_rx_100mhz,synth_cells,15434
+ppmr_rx_100mhz,timed_endpoints,19380
+ppmr_rx_100mhz,wire_length_um,1.56832e+06
 ppmr_rx_eco1,bench_msymbols_per_s,4
 ppmr_rx_eco1,cell_area_um2,222682
 ppmr_rx_eco1,core_area_um2,4.67048e+06
@@ -69,3 +83,17 @@ ppmr_rx_eco4,setup_slack_ns,1.23799
 ppmr_rx_eco4,synth_cells,14217
 ppmr_rx_eco4,timed_endpoints,19391
 ppmr_rx_eco4,wire_length_um,1.54082e+06
+ppmr_rx_r20_80mhz,bench_msymbols_per_s,4
+ppmr_rx_r20_80mhz,cell_area_um2,236598
+ppmr_rx_r20_80mhz,core_area_um2,4.67048e+06
+ppmr_rx_r20_80mhz,die_area_um2,4.76835e+06
+ppmr_rx_r20_80mhz,excepted_endpoints,7153
+ppmr_rx_r20_80mhz,exceptions,30
+ppmr_rx_r20_80mhz,hold_slack_ns,0.112318
+ppmr_rx_r20_80mhz,max_delays_ns,45.833
+ppmr_rx_r20_80mhz,period_ns,12.5
+ppmr_rx_r20_80mhz,power_mw,93.3907
+ppmr_rx_r20_80mhz,setup_slack_ns,2.99005
+ppmr_rx_r20_80mhz,synth_cells,15434
+ppmr_rx_r20_80mhz,timed_endpoints,19380
+ppmr_rx_r20_80mhz,wire_length_um,1.56832e+06
