@@ -80,6 +80,12 @@ The DROP_COUNT bound of :doc:`ppmr_rx interfaces <interface>` (a read 12 hclk
 cycles after CONFIG_BUSY falls sees the clear) still holds at 100 MHz,
 because the fresh snapshot then arrives within 10 + 180 + 60 - 40 = 210 ns.
 
+Status reads return a snapshot up to 235 ns old at 80 MHz and 220 ns old at
+100 MHz, and two reads can come from two snapshots (2.1). To pair LOCK with
+FREQ_WORD, software reads FREQ_WORD, STATUS and FREQ_WORD back to back and
+repeats the three reads until the two words are equal (:doc:`ppmr_rx
+interfaces <interface>`, section Status reads).
+
 The controller netlist simulation runs at either period.
 ``make check-clock-ctrl-r20`` runs it on release 2.0's final netlist with
 smp_clk at 10 ns. Run on release 1.5's final netlist

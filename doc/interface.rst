@@ -17,6 +17,11 @@ Release 2.0 is the 100 MHz speed grade of the same function, with smp_clk at
 both grades, and only the figures in time and in Hz change (`Speed
 grades`_).
 
+Release 2.1 changes no port, register or cycle. It states what a read of
+STATUS.LOCK, FREQ_WORD or DROP_COUNT returns (`Status reads`_), which
+release 2.0 left at "a few hclk cycles". Text that release 2.1 added is
+marked (2.1).
+
 Ports
 =====
 
@@ -299,9 +304,102 @@ Frequency loop
 
 When a set with the load-frequency flag is captured, the frequency word is
 set to FREQ_INIT, the integrator and the lock count to 0. Each decided symbol
-then updates the loop as :doc:`plan` gives. FREQ_WORD and STATUS.LOCK follow
-the smp side with a delay of a few hclk cycles: the smp side holds a snapshot
-until the hclk side acknowledges it, then takes the next one.
+then updates the loop as :doc:`plan` gives. FREQ_WORD and STATUS.LOCK reach
+the register port through the status snapshot (`Status reads`_).
+
+Status reads
+------------
+
+STATUS.LOCK, FREQ_WORD and DROP_COUNT come from one status snapshot (2.1).
+The smp side takes the three fields together at one smp_clk rising edge,
+raises a request and holds the snapshot until the hclk side has acknowledged
+it. The hclk side copies the snapshot into its status register when the
+request arrives, and the smp side takes the next snapshot once the
+acknowledge has gone round. A read of any of the three registers returns the
+status register as it stands at the hclk rising edge that starts the read's
+data phase, which includes a copy made on that edge. STATUS.CONFIG_BUSY is
+not part of the snapshot, since it belongs to the hclk side.
+
+The timing follows from the four crossings of the handshake. Each passes
+through a two-stage synchronizer, whose output takes a new level more than
+one and at most two cycles of its clock after the input, and the register
+behind it acts on the next edge. With Th the hclk period and Ts the smp_clk
+period:
+
+- a snapshot reaches the status register more than 2 and at most 3 hclk
+  cycles after the edge that took it;
+- two snapshots are taken more than 4 Th + 4 Ts and at most 6 Th + 6 Ts
+  apart;
+- a read therefore returns a snapshot taken more than 2 Th and at most
+  8 Th + 6 Ts before the edge that starts its data phase. That bound is
+  reached when a snapshot arrives one hclk cycle after that edge, so the
+  read returns the one before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 80 MHz grade
+     - 100 MHz grade
+   * - Snapshot to status register
+     - 40 to 60 ns
+     - 40 to 60 ns
+   * - Snapshot to snapshot, 4 Th + 4 Ts to 6 Th + 6 Ts
+     - 130 to 195 ns
+     - 120 to 180 ns
+   * - Age of the snapshot a read returns, 2 Th to 8 Th + 6 Ts
+     - 40 to 235 ns
+     - 40 to 220 ns
+
+The snapshot holds the loop as it stood just before its smp_clk edge. For
+example, in the 100 MHz grade a FREQ_WORD read whose data phase starts at
+10 us returns the word that the loop held at some instant between 9.780 and
+9.960 us. The word changes at most once a symbol (200 ns), so the read
+returns either of at most two words.
+
+Two reads can return two different snapshots even when they are back to
+back, but a read never returns an older snapshot than a read before it. The
+register only ever takes a newer snapshot, and no two copies are closer than
+4 Th + 4 Ts (120 ns in the 100 MHz grade), so reads whose data phases span
+less than that see at most two snapshots. Reads of STATUS and then FREQ_WORD
+60 ns apart are therefore not always from one snapshot. The resets are the
+exception to the ordering, because they set the status register to 0, as
+described below.
+
+Within one snapshot the three fields are taken at the same edge. The loop
+updates LOCK on the 12th smp_clk edge after a symbol's slot 15 and
+FREQ_WORD on the 13th, so a snapshot taken on the 13th edge pairs that
+symbol's LOCK with the previous symbol's FREQ_WORD, one loop update behind
+the LOCK bit beside it.
+
+To read LOCK and FREQ_WORD from one snapshot, software reads FREQ_WORD,
+STATUS and FREQ_WORD as three back-to-back transfers. Their data phases span
+two hclk cycles, so at most one new snapshot arrives among them. If the two
+words are equal, the LOCK read between them belongs to that word. If they
+differ, a snapshot arrived in between, and software repeats the three reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Read returns
+   * - hresetn low
+     - No transfer is taken. The status register is reset to 0.
+   * - Reads after hresetn rises
+     - 0 until the first snapshot reaches the register, at most 3 Th + 3 Ts
+       after the release (97.5 ns at 80 MHz, 90 ns at 100 MHz). That
+       snapshot can be the one that the smp side was holding at the reset.
+   * - smp_rst_n low
+     - LOCK, FREQ_WORD and DROP_COUNT read 0 from the fourth hclk cycle after
+       smp_rst_n falls. A read in the first three cycles can return a value
+       taken while the snapshot was being reset.
+   * - Reads after smp_rst_n rises
+     - 0 until the first snapshot after the release reaches the register.
+       That snapshot is taken on the fifth smp_clk rising edge after the pin
+       rises (two edges of the reset synchronizer, then the handshake starts
+       afresh), so it arrives at most 5 Ts + 3 Th after the release (122.5 ns
+       at 80 MHz, 110 ns at 100 MHz). It reads LOCK 0, FREQ_WORD 0 and
+       DROP_COUNT 0.
 
 Clearing DROP_COUNT
 -------------------
@@ -329,14 +427,15 @@ drops counted since the clear. A DROP_COUNT read that starts 12 hclk cycles or
 more after the data phase of the first STATUS read that returns
 CONFIG_BUSY = 0 returns a count from after the clear.
 
-The bound follows from the two handshakes at the nominal clocks, with each
-two-stage synchronizer taking up to two cycles of its clock. The status
-snapshot is taken at most every 6 hclk plus 6 smp_clk cycles (195 ns), and a
-snapshot reaches the hclk register at most 3 hclk cycles after it is taken.
-CONFIG_BUSY falls at least 2 hclk cycles after the capture edge, which is one
-smp_clk cycle before the clearing edge. A fresh snapshot is therefore in the
-register at most 12.5 + 195 + 60 - 40 = 227.5 ns after CONFIG_BUSY falls, which
-is less than 12 hclk cycles.
+The bound follows from the two handshakes, with the timing of `Status
+reads`_. CONFIG_BUSY falls at least 2 hclk cycles after the capture edge,
+which is one smp_clk cycle before the clearing edge. The first snapshot
+after the clearing edge is taken at most 6 Th + 6 Ts after it and reaches
+the status register at most 3 hclk cycles later. A fresh snapshot is
+therefore in the register at most Ts + 6 Th + 6 Ts + 3 Th - 2 Th after
+CONFIG_BUSY falls: 12.5 + 195 + 20 = 227.5 ns in the 80 MHz grade and
+10 + 180 + 20 = 210 ns in the 100 MHz grade, both less than 12 hclk cycles
+(240 ns) (2.1).
 
 .. list-table::
    :header-rows: 1
