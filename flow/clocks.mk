@@ -154,6 +154,19 @@ else ifneq ($(CLOCK_TARGETS),specification)
 CLOCK_TARGET_ERROR = no clock target set $(CLOCK_TARGETS) (specification, release_1_3, release_1_4, release_1_5 or release_2_0)
 endif
 
+# Every stage sources the file that FLOW_GRADE names, and only release 2.0's
+# recipes may set it, as above and in flow/release_2_0.mk. A value left in the
+# shell is therefore not passed on by the top-level make, so that it cannot
+# reach releases 1.1 to 1.5. Sub-makes keep the value that those recipes give
+# them. This sits here rather than in the Makefile because the Makefile is
+# hashed into every stage's stamp.
+ifeq ($(MAKELEVEL),0)
+ifneq ($(filter environment%,$(origin FLOW_GRADE)),)
+$(info FLOW_GRADE=$(FLOW_GRADE) from the shell is ignored, release 2.0's targets set the grade)
+unexport FLOW_GRADE
+endif
+endif
+
 .PHONY: check-clocks
 
 # Every mode and corner runs, even after a failure, so that the summary is whole.
