@@ -1,4 +1,4 @@
-# Netlist simulation with the kit's cell and SRAM models, included by tests/netlist.mk
+# Simulation of netlists and RTL with the kit's cell and SRAM models, included by tests/netlist.mk and others
 
 SIM ?= poppy
 SIM_THREADS ?= 4
@@ -12,6 +12,11 @@ SIM_MODELS := $(SIM_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
 SIM_NETLIST = $(SIM) sim --threads $(SIM_THREADS) -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(SIM_MODELS)
 SIM_INCLUDE = -I
 SIM_TOP = --top
+
+# RTL runs take the same models, for the kit cells that the clock and SRAM
+# wrappers instantiate; the words that follow are the files, the tops and
+# plusargs.
+SIM_RTL = $(SIM) sim --threads $(SIM_THREADS) -nospecify -DFUNCTIONAL -DUNIT_DELAY= $(SIM_MODELS)
 
 # Every flop and latch of the cell models starts from a value drawn from this seed.
 SIM_RANDOM_START = -initreg random:
