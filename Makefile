@@ -168,9 +168,10 @@ ci-place: $(PNR_DIR)/4_place.odb
 early: $(PNR_DIR)/4_place.odb
 	signoff run signoff/ppmr_rx.toml --early $(PNR_DIR)/4_place.def
 
-# The whole sign-off: release 1.5 and release 2.0 at both grades, each with
-# the project's own checks of what sign-off does not measure, and the read
-# capture check on each release's RTL with its mutant. Every one runs, and the
+# The whole sign-off: release 1.5 and release 2.1 at both grades, each with
+# the project's own checks of what sign-off does not measure, the read
+# capture check on each release's RTL with its mutant, and the status reads
+# at both grades with their planted faults. Every one runs, and the
 # target fails if any of them failed. SIGNOFF_ARGS=--record writes the run's
 # figures to runs/signoff.csv.
 signoff:
@@ -180,6 +181,8 @@ signoff:
 	$(MAKE) signoff-r20 || status=1; \
 	$(MAKE) check-capture || status=1; \
 	$(MAKE) check-capture-mutant || status=1; \
+	$(MAKE) check-status-reads || status=1; \
+	$(MAKE) check-status-reads-faults || status=1; \
 	exit $$status
 
 # Releases 1.1 to 1.4, superseded by release 1.5, signed off again with
@@ -224,6 +227,8 @@ include tests/capture_timing.mk
 include tests/datapath.mk
 include tests/dropin.mk
 include tests/eco_faults.mk
+# status reads of release 1.5's RTL at both grades, with planted faults
+include tests/status_reads.mk
 # proof that the FIFO write pointer's reset changes no port
 include tools/fifo_reset.mk
 
@@ -243,8 +248,9 @@ release-1-4-tables: $(PNR_DIR)/$(POWER_ECO_OUTPUT).gds $(POWER_ECO_SRC)/design.j
 # with mutants and coverage of release 1.5's RTL at 80 MHz and its bench at
 # 100 MHz, the DROP_COUNT reset proof, the SRAM gating count on release 1.4's
 # synthesized netlist with its bad cases, the read capture check on each
-# release's RTL and its mutant, the density report's bad cases, then release
-# 2.0's flow through placement with its checks, the equivalence of its placed
+# release's RTL and its mutant, the status reads at both grades with their
+# planted faults, the density report's bad cases, then release 2.0's flow
+# through placement with its checks, the equivalence of its placed
 # netlist with the RTL and its early sign-off run.
 CI_DIR := build/ci
 .PHONY: ci
@@ -260,6 +266,8 @@ ci:
 	$(MAKE) check-sram-gating-faults GATING_DIR=$(CI_DIR)/gating
 	$(MAKE) check-capture CAPTURE_DIR=$(CI_DIR)/capture
 	$(MAKE) check-capture-mutant CAPTURE_DIR=$(CI_DIR)/capture
+	$(MAKE) check-status-reads STATUS_READS_DIR=$(CI_DIR)/status_reads
+	$(MAKE) check-status-reads-faults STATUS_READS_DIR=$(CI_DIR)/status_reads
 	$(MAKE) check-density-faults INSERTION_DENSITY=$(CI_DIR)/density
 	$(MAKE) r20-ci-place
 	$(MAKE) r20-equiv

@@ -91,7 +91,20 @@ STEP_CYCLES = 40
 STEP_PHASE = 8
 STEP_EDGES = 30
 WINDOW = 48                 # cycles in which a written set may be captured
-LOOP_LAG = 48               # status snapshot age allowed for a read during traffic
+
+# Loop state as the status snapshot takes it: a symbol's update loads the lock
+# count at E12 and the frequency word at E13, so a snapshot taken at E13
+# holds the new LOCK with the old FREQ_WORD.
+LOCK_EDGE = UPDATE_EDGE
+WORD_EDGE = UPDATE_EDGE + 1
+# After an smp reset release the resent set restarts the loop within 4 hclk
+# plus 6 smp_clk cycles when no other set is in transit, which is 14 lines
+# after the release at 10 ns.
+RESEND_LINES = 20
+
+# smp_clk periods of the speed grades and the hclk period, in ps
+GRADES_PS = (12500, 10000)
+HCLK_PS = 20000
 
 
 class Program:
@@ -110,6 +123,9 @@ class Program:
         self.initial = Config.from_registers(self.registers)
         self.lists[0] = sorted((registers or {}).items())
         self.bursts = []
+        # Lines between which a loop restart or reset that the model puts at
+        # a cycle really happens, where the handshakes decide the edge
+        self.spans = {}
 
     @property
     def cycle(self):
@@ -152,6 +168,7 @@ class Program:
         config = Config.from_registers(self.registers)
         load = action == HCLK_RESET_AND_WRITE or any(address == FREQ_INIT for address, _ in writes)
         self.events[self.cycle].append(("config", config, load))
+        self.spans[self.cycle] = (self.cycle - 1, self.cycle)
 
     def burst(self, at, index, writes):
         """Back-to-back writes at cycle at, captured somewhere in the window."""
@@ -174,9 +191,12 @@ class Program:
         at = self.cycle
         self.item(SMP_RESET, hold)
         self.events[at].append(("halt", None, None))
+        self.spans[at] = (at - 1, at)
         self.play(next_symbol * SYMBOL_CYCLES - hold - 6, hold)
         self.play(next_symbol * SYMBOL_CYCLES - 6, 2, junk=True)
         self.events[self.cycle].append(("reset", Config.from_registers(self.registers), True))
+        # released between the edges that take the two lines before the junk
+        self.spans[self.cycle] = (self.cycle - 3, self.cycle + RESEND_LINES)
         return at
 
     def capture(self, line, burst):
@@ -210,8 +230,7 @@ def update_cycle(symbol):
 
 def run_model(program, segments, choose=None):
     receiver = Receiver(segments, program.initial)
-    symbols = receiver.run(program.lines, program.events, choose)
-    return symbols, receiver.loop_trace
+    return receiver.run(program.lines, program.events, choose)
 
 
 def candidates(program, segments):
@@ -222,7 +241,7 @@ def candidates(program, segments):
     each decision and loop update inside the window sees one of the burst's
     prefixes, never an earlier one than the event before it.
     """
-    base, _ = run_model(program, segments)
+    base = run_model(program, segments)
     first = min(at for at, _ in program.bursts)
     start = Receiver(segments, program.initial)
     start.run(program.lines, program.events, stop=first)
@@ -249,10 +268,9 @@ def candidates(program, segments):
 
         receiver = copy.deepcopy(start)
         symbols = receiver.run(program.lines, program.events, choose, first=first)
-        trace = receiver.loop_trace
         key = tuple((s.record, s.freq, s.lock, s.e) for s in symbols)
         if key not in results:
-            results[key] = (symbols, trace)
+            results[key] = symbols
     return list(results.values())
 
 
@@ -264,18 +282,53 @@ def index_after(symbols, cycle):
     return len(symbols)
 
 
-def loop_allowed(trace, at, quiet):
-    """Loop states that a status read at cycle at may return."""
-    before = [(f, lock) for cycle, f, lock in trace if cycle <= at - (0 if quiet else LOOP_LAG)]
-    allowed = before[-1:]
-    if not quiet:
-        allowed += [(f, lock) for cycle, f, lock in trace if at - LOOP_LAG < cycle <= at + 8]
-    unique = []
-    for value in allowed:
-        if value not in unique:
-            unique.append(value)
-    assert len(unique) <= 4
-    return unique
+def loop_states(program, symbols):
+    """The loop states of a run in order, each as (earliest, latest, FREQ_WORD, LOCK).
+
+    A state starts at the smp edge that takes a line from earliest to latest.
+    Updates are exact. A restart or reset whose edge the handshakes decide
+    takes the span that the program gives it, and the state before the first
+    line (line -1) is the one that the initial set leaves.
+    """
+    changes = []
+    for cycle, events in program.events.items():
+        for kind, config, load in events:
+            if kind == "halt":
+                changes.append((program.spans[cycle], 0, 0, 0))
+            elif kind == "reset" or (kind == "config" and load):
+                changes.append((program.spans[cycle], 0, config.freq_init, 0))
+    for symbol in symbols:
+        if symbol.update_config is None:
+            continue
+        at = symbol.end_cycle + LOCK_EDGE
+        changes.append(((at, at), 1, None, symbol.lock))
+        at = symbol.end_cycle + WORD_EDGE
+        changes.append(((at, at), 2, symbol.freq, None))
+    changes.sort(key=lambda change: (change[0], change[1]))
+
+    states = [(-1, -1, program.initial.freq_init, 0)]
+    previous = -1
+    for (earliest, latest), _, freq, lock in changes:
+        assert earliest >= previous, "loop state spans overlap at line %d" % earliest
+        previous = latest
+        _, _, word, locked = states[-1]
+        state = (word if freq is None else freq, locked if lock is None else lock)
+        if state != (word, locked):
+            states.append((earliest, latest) + state)
+    return states
+
+
+def snapshot_ages(smp_ps, hclk_ps):
+    """Age of the snapshot that a status read returns, from its smp edge to the
+    hclk edge that starts the read's data phase: above the first bound and at
+    most the second.
+
+    A snapshot reaches the hclk register more than 2 and at most 3 hclk
+    cycles after its edge, and the next one is taken at most 6 hclk plus
+    6 smp_clk cycles later. The read sees the register until the hclk edge
+    before the next load.
+    """
+    return 2 * hclk_ps, 8 * hclk_ps + 6 * smp_ps
 
 
 def arrive_all(program, symbols):
@@ -306,7 +359,7 @@ def run_acquisition(stream):
     program = Program(stream, tuned())
     for block in range(15):
         program.play_symbols(block * 10, 10)
-        program.item(LOOP_CHECK, 1)
+        program.item(LOOP_CHECK)
         # Back-to-back FREQ_WORD reads while the word still moves every symbol
         if block == 1:
             program.item(READ_BURST, 40)
@@ -316,7 +369,7 @@ def run_acquisition(stream):
     program.burst(program.cycle + 4, 2, [(METRIC_SCALE, 0x30)])
     for block in range(7):
         program.play_symbols(151 + block * 10, 10)
-        program.item(LOOP_CHECK, 1)
+        program.item(LOOP_CHECK)
 
     # FREQ_INIT rewritten with its own value restarts the loop
     program.idle(40)
@@ -326,7 +379,7 @@ def run_acquisition(stream):
     program.item(RESUME)
     for block in range(29):
         program.play_symbols(221 + block * 10, 10)
-        program.item(LOOP_CHECK, 1)
+        program.item(LOOP_CHECK)
     program.play_symbols(511, 1)
     program.idle(400)
     program.item(LOOP_CHECK)
@@ -583,7 +636,7 @@ def run_hclk_reset(stream):
     """
     program = Program(stream, tuned(FREQ_INIT=MATCHED_FREQ, METRIC_SCALE=40))
     program.play_symbols(0, 200)
-    program.item(LOOP_CHECK, 1)
+    program.item(LOOP_CHECK)
     program.lists[2] = [(METRIC_SCALE, 0x2C)]
     program.item(HCLK_CUT, 2)
     program.play_symbols(200, 60)
@@ -628,6 +681,7 @@ def run_config_burst(stream):
     program.item(WRITES, 3, at=at)
     program.registers.update(burst)
     program.events[at + 50].append(("config", Config.from_registers(program.registers), True))
+    program.spans[at + 50] = (at, at + 50)
     program.play_symbols(230, 26)
     program.idle(400)
     program.item(LOOP_CHECK)
@@ -642,7 +696,7 @@ def run_integrator_limit(stream):
     symbols = sum(count for count, _, _ in LIMIT_PLAN)
     for block in range(symbols // 10):
         program.play(first + block * 10 * SYMBOL_CYCLES, 10 * SYMBOL_CYCLES)
-        program.item(LOOP_CHECK, 1)
+        program.item(LOOP_CHECK)
     program.play_symbols(0, 150)
     program.idle(400)
     program.item(LOOP_CHECK)
@@ -665,7 +719,7 @@ def run_track_hold(stream):
     for count, writes, index in phases:
         for block in range(count // 10):
             program.play_symbols(next_symbol, 10)
-            program.item(LOOP_CHECK, 1)
+            program.item(LOOP_CHECK)
             next_symbol += 10
         if writes is None:
             break
@@ -701,7 +755,7 @@ def run_capture_burst(stream):
         program.capture(line + 11, burst)
         program.play(line + 12, SYMBOL_CYCLES - 12)
         next_symbol = symbol + 1
-        program.item(LOOP_CHECK, 1, at=program.cycle + 100)
+        program.item(LOOP_CHECK, at=program.cycle + 100)
     program.play_symbols(next_symbol, 790 - next_symbol)
     program.idle(400)
     program.item(LOOP_CHECK)
@@ -825,22 +879,18 @@ def write_config(path, name, program):
 
 
 def write_expected(path, name, program, results, outcomes, epochs):
-    """Distinct entries, then per candidate its entry numbers after the common part and its loop-check values."""
-    items = program.sorted_items()
+    """Distinct entries, then per candidate its entry numbers after the common part,
+    then per candidate the first entry and count of its loop states, then the states."""
     pool = {}
     tables = []
-    loop_values = []
-    for symbols, trace in results:
+    traces = []
+    for symbols in results:
         table = []
         for symbol, outcome, epoch in zip(symbols, outcomes, epochs):
             table.append(pool.setdefault(entry_word(symbol, outcome, epoch), len(pool)))
         tables.append(table)
-        values = []
-        for at, kind, a, b in items:
-            allowed = loop_allowed(trace, at, quiet=(a == 0)) if kind == LOOP_CHECK else []
-            values.append([(1 << 20) | (lock << 16) | f for f, lock in allowed] + [0] * (4 - len(allowed)))
-        loop_values.append(values)
-    count = len(results[0][0])
+        traces.append(loop_states(program, symbols))
+    count = len(results[0])
     assert all(len(table) == count for table in tables)
     common = 0
     while common < count and all(table[common] == common for table in tables):
@@ -853,11 +903,30 @@ def write_expected(path, name, program, results, outcomes, epochs):
         for table in tables:
             for number in table[common:]:
                 out.write("%04x\n" % number)
-        for values in loop_values:
-            for row in values:
-                for value in row:
-                    out.write("%06x\n" % value)
-    return len(pool), len(results), count
+        # Candidates with the same loop states share them
+        firsts = {}
+        size = 0
+        for trace in map(tuple, traces):
+            if trace not in firsts:
+                firsts[trace] = size
+                size += len(trace)
+        for trace in traces:
+            out.write("%016x\n" % ((firsts[tuple(trace)] << 32) | len(trace)))
+        for trace in firsts:
+            for earliest, latest, freq, lock in trace:
+                out.write("%018x\n" % (((earliest & 0xFFFFFF) << 48) | ((latest & 0xFFFFFF) << 24)
+                                        | (lock << 16) | freq))
+    return len(pool), len(results), count, len(firsts)
+
+
+def write_status_bounds(path, smp_ps, hclk_ps):
+    low, high = snapshot_ages(smp_ps, hclk_ps)
+    with open(path, "w") as out:
+        out.write("// generated by model/make_cases.py; status snapshot age for smp_clk at %d ps and hclk at %d ps\n"
+                  % (smp_ps, hclk_ps))
+        out.write("// smp_clk period, hclk period, age above, age at most (ps)\n")
+        for value in (smp_ps, hclk_ps, low, high):
+            out.write("%08x\n" % value)
 
 
 def self_check(stream):
@@ -903,6 +972,8 @@ def main():
     self_check(stream)
     os.makedirs(args.out, exist_ok=True)
     write_stream(os.path.join(args.out, "stream.hex"), stream)
+    for smp_ps in GRADES_PS:
+        write_status_bounds(os.path.join(args.out, "status_%d.hex" % smp_ps), smp_ps, HCLK_PS)
 
     for name, make in RUNS:
         if args.only and name not in args.only:
@@ -912,14 +983,14 @@ def main():
             folder = os.path.join(args.out, "seg%d" % segments)
             os.makedirs(folder, exist_ok=True)
             results = candidates(program, segments) if program.bursts else [run_model(program, segments)]
-            symbols = results[0][0]
+            symbols = results[0]
             items_before = len(program.items)
             result, epochs = outcomes(program, symbols)
             sizes = write_expected(os.path.join(folder, name + ".exp"), name, program, results, result, epochs)
             if segments == 2:
                 del program.items[items_before:]
-            print("%-13s SEGMENTS %d: %d symbols, %d candidates, %d entries, %d cycles"
-                  % (name, segments, sizes[2], sizes[1], sizes[0], program.cycle))
+            print("%-13s SEGMENTS %d: %d symbols, %d candidates, %d entries, %d loop traces, %d cycles"
+                  % (name, segments, sizes[2], sizes[1], sizes[0], sizes[3], program.cycle))
         write_config(os.path.join(args.out, name + ".cfg"), name, program)
 
 
