@@ -81,7 +81,9 @@ cycles after CONFIG_BUSY falls sees the clear) still holds at 100 MHz,
 because the fresh snapshot then arrives within 10 + 180 + 60 - 40 = 210 ns.
 
 Status reads return a snapshot up to 235 ns old at 80 MHz and 220 ns old at
-100 MHz, and two reads can come from two snapshots (2.1). To pair LOCK with
+100 MHz (longer just after hresetn), and two reads can come from two
+snapshots (2.1). After a FREQ_INIT write or a reset, LOCK and FREQ_WORD show
+the restarted loop from 12 hclk cycles after CONFIG_BUSY reads 0. To pair LOCK with
 FREQ_WORD, software reads FREQ_WORD, STATUS and FREQ_WORD back to back and
 repeats the three reads until the two words are equal (:doc:`ppmr_rx
 interfaces <interface>`, section Status reads).
@@ -912,7 +914,10 @@ Resets
 ======
 
 The three domain resets act alone. smp_rst_n and dec_rst_n are asynchronous
-and are released inside through two-flop synchronizers. hresetn must be
+and are released inside through two-flop synchronizers. A pulse on smp_rst_n
+must last at least 3 hclk cycles, because the hclk side sees it through a
+synchronizer of its own (:doc:`ppmr_rx interfaces <interface>`, section
+Status reads). hresetn must be
 released synchronously with hclk, as AHB requires, and is used directly. The
 outcome of each reset, at every port and in mid-traffic, is specified in
 :doc:`ppmr_rx interfaces <interface>`, section Resets. In short:
@@ -927,8 +932,10 @@ outcome of each reset, at every port and in mid-traffic, is specified in
    * - smp_rst_n
      - smp pipeline, frequency loop, DROP_COUNT, FIFO records in flight
      - dec keeps its frames and fills the current one with later records.
-       STATUS, FREQ_WORD and DROP_COUNT read 0, and the configuration set is
-       sent again with the load-frequency flag after the release.
+       STATUS.LOCK, FREQ_WORD and DROP_COUNT read 0 (CONFIG_BUSY follows the
+       hclk side), and the configuration set is sent again with the
+       load-frequency flag after the release. smp_rst_n must stay low for
+       at least 3 hclk cycles (60 ns), or the hclk side can miss it.
      - sample bus, from the third smp_clk rising edge after the release
    * - dec_rst_n
      - both metric frames and the FIFO, met_valid at once

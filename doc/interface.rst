@@ -351,11 +351,21 @@ period:
      - 40 to 235 ns
      - 40 to 220 ns
 
+These bounds hold while both clocks run at their periods and every
+smp_rst_n pulse lasts at least 3 hclk cycles (below). The smp side takes no
+snapshot while smp_clk stops, for example through a capture burst in test
+mode, so reads then return the last one for as long as the clock stays
+stopped. The first snapshot after hresetn is the other exception (below).
+The bounds are outer bounds. With the bench's clocks the measured ages lie
+between 42.5 and 195 ns at 80 MHz and between 50 and 200 ns at 100 MHz, and
+the hclk side copies a snapshot every 8 hclk cycles.
+
 The snapshot holds the loop as it stood just before its smp_clk edge. For
 example, in the 100 MHz grade a FREQ_WORD read whose data phase starts at
 10 us returns the word that the loop held at some instant between 9.780 and
-9.960 us. The word changes at most once a symbol (200 ns), so the read
-returns either of at most two words.
+9.960 us. In regular traffic the word changes at most once a symbol
+(200 ns), so the read returns either of at most two words. Symbols without
+guard slots, or a restart of the loop, can give three.
 
 Two reads can return two different snapshots even when they are back to
 back, but a read never returns an older snapshot than a read before it. The
@@ -375,8 +385,34 @@ the LOCK bit beside it.
 To read LOCK and FREQ_WORD from one snapshot, software reads FREQ_WORD,
 STATUS and FREQ_WORD as three back-to-back transfers. Their data phases span
 two hclk cycles, so at most one new snapshot arrives among them. If the two
-words are equal, the LOCK read between them belongs to that word. If they
-differ, a snapshot arrived in between, and software repeats the three reads.
+words are equal, the LOCK read between them comes from a snapshot with that
+word (with the remark above on the 13th edge). If they differ, a snapshot
+arrived in between, and software repeats the three reads. Idle cycles
+between the transfers are allowed as long as the first and the last data
+phase start at most 6 hclk cycles apart, because two copies are at least 7
+hclk cycles apart. Beyond that two snapshots can arrive, and equal words no
+longer prove one snapshot.
+
+A set with the load-frequency flag restarts the loop (a FREQ_INIT write, the
+default set after hresetn, the resend after an smp reset). Reads of LOCK and
+FREQ_WORD can return the loop from before the restart for a while after
+CONFIG_BUSY falls, because the snapshot that shows the restart is taken
+after the capture. The bound is the one that `Clearing DROP_COUNT`_ derives,
+since the restart happens on the edge of the clear: a read that starts 12
+hclk cycles or more after the data phase of the first STATUS read that
+returns CONFIG_BUSY = 0 returns the restarted loop.
+
+smp_rst_n must stay low for at least 3 hclk cycles (60 ns). The hclk side
+sees the smp reset through a two-stage synchronizer, and a shorter pulse can
+be missed there. The smp side is then reset while the hclk side neither
+clears the status register nor sends the set again, so the smp copy keeps
+the reset values of the configuration. A pulse that ends while a request is
+inside the hclk synchronizer can also leave three transitions in the status
+handshake instead of one, after which the hclk side copies every 2 to 3 hclk
+cycles and a copy can meet a change of the snapshot, so a read can return a
+mix of two snapshots. Pulses of 10 ns and more were not missed in a directed
+simulation at either grade, and pulses up to 18 ns gave the fast handshake,
+so the minimum leaves a margin of more than three times.
 
 .. list-table::
    :header-rows: 1
@@ -389,17 +425,27 @@ differ, a snapshot arrived in between, and software repeats the three reads.
      - 0 until the first snapshot reaches the register, at most 3 Th + 3 Ts
        after the release (97.5 ns at 80 MHz, 90 ns at 100 MHz). That
        snapshot can be the one that the smp side was holding at the reset.
+       Until the second copy a read can therefore return a snapshot up to
+       the reset's low time plus 8 Th + 6 Ts old, an exception to the age
+       bound. The age bound holds again from the second copy, which comes
+       at most 6 Th + 6 Ts after the first. LOCK and FREQ_WORD show the
+       loop restarted by the default set within the 12-cycle bound above.
    * - smp_rst_n low
      - LOCK, FREQ_WORD and DROP_COUNT read 0 from the fourth hclk cycle after
-       smp_rst_n falls. A read in the first three cycles can return a value
-       taken while the snapshot was being reset.
+       smp_rst_n falls. A read in the first three cycles is undefined and
+       must be discarded: the reset clears the snapshot asynchronously, so a
+       copy on the same edge can take each bit old, cleared or metastable.
+       The pulse must last at least 3 hclk cycles, as above.
    * - Reads after smp_rst_n rises
      - 0 until the first snapshot after the release reaches the register.
        That snapshot is taken on the fifth smp_clk rising edge after the pin
        rises (two edges of the reset synchronizer, then the handshake starts
        afresh), so it arrives at most 5 Ts + 3 Th after the release (122.5 ns
        at 80 MHz, 110 ns at 100 MHz). It reads LOCK 0, FREQ_WORD 0 and
-       DROP_COUNT 0.
+       DROP_COUNT 0. These figures need the 3-cycle minimum pulse: after a
+       shorter one an old acknowledge can still be high when the smp side
+       restarts, and the first snapshot came up to 16 smp_clk edges late in
+       a directed simulation.
 
 Clearing DROP_COUNT
 -------------------
@@ -552,9 +598,10 @@ Resets
        the pipeline and records in the FIFO are lost. Samples are ignored.
        STATUS.LOCK, FREQ_WORD and DROP_COUNT read 0 from the fourth hclk
        cycle after smp_rst_n falls, while STATUS.CONFIG_BUSY follows the
-       hclk side. A read in the first three cycles can return a
-       value taken while the snapshot was being reset. Once released, the smp side
-       gets the registers' current set with the load-frequency flag. The dec
+       hclk side. A read in the first three cycles is undefined (`Status
+       reads`_). The pulse must last at least 3 hclk cycles (2.1). Once
+       released, the smp side gets the registers' current set with the
+       load-frequency flag. The dec
        side keeps its frames and continues the filling frame with the next
        records.
      - The first sample_start taken is the one on the third smp_clk rising

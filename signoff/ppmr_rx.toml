@@ -93,7 +93,7 @@ reason = "the configuration set is held in hclk until acknowledged and captured 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.snapshot_*"]
-reason = "the status snapshot is held in smp until acknowledged and captured in hclk on the synchronized request"
+reason = "the status snapshot is held in smp until acknowledged and captured in hclk on the synchronized request; this needs every smp_rst_n pulse to last 3 hclk cycles, as the interface requires, since a shorter one can leave the handshake with copies that meet a snapshot change"
 
 # The release of the smp reset asks hclk to send the configuration again.
 [[crossing]]
