@@ -183,6 +183,8 @@ signoff:
 	$(MAKE) check-capture-mutant || status=1; \
 	$(MAKE) check-status-reads || status=1; \
 	$(MAKE) check-status-reads-faults || status=1; \
+	$(MAKE) check-status-unit || status=1; \
+	$(MAKE) check-status-unit-faults || status=1; \
 	exit $$status
 
 # Releases 1.1 to 1.4, superseded by release 1.5, signed off again with
@@ -227,7 +229,8 @@ include tests/capture_timing.mk
 include tests/datapath.mk
 include tests/dropin.mk
 include tests/eco_faults.mk
-# status reads of release 1.5's RTL at both grades, with planted faults
+# status reads of the RTL of releases 1.4 to 2.1 at both grades, on the
+# top-level and a unit bench, with planted faults
 include tests/status_reads.mk
 # proof that the FIFO write pointer's reset changes no port
 include tools/fifo_reset.mk
@@ -268,6 +271,8 @@ ci:
 	$(MAKE) check-capture-mutant CAPTURE_DIR=$(CI_DIR)/capture
 	$(MAKE) check-status-reads STATUS_READS_DIR=$(CI_DIR)/status_reads
 	$(MAKE) check-status-reads-faults STATUS_READS_DIR=$(CI_DIR)/status_reads
+	$(MAKE) check-status-unit STATUS_READS_DIR=$(CI_DIR)/status_reads
+	$(MAKE) check-status-unit-faults STATUS_READS_DIR=$(CI_DIR)/status_reads
 	$(MAKE) check-density-faults INSERTION_DENSITY=$(CI_DIR)/density
 	$(MAKE) r20-ci-place
 	$(MAKE) r20-equiv

@@ -8,6 +8,7 @@ import math
 import os
 import sys
 from collections import defaultdict
+from dataclasses import replace
 
 import numpy as np
 
@@ -68,7 +69,7 @@ ARRIVE, DROPPED, LOST = 1, 2, 4
 
 # Configuration file layout
 LIST_BASE, LIST_WORDS, LISTS = 32, 16, 4
-ITEM_BASE, ITEM_WORDS, ITEMS = 96, 4, 64
+ITEM_BASE, ITEM_WORDS, ITEMS = 96, 4, 128
 CHUNK_BASE = ITEM_BASE + ITEM_WORDS * ITEMS
 P_CHUNKS, P_ITEMS, P_RANDOM_READY, P_STATIC_TEST_CLK, P_END = 0, 1, 2, 3, 4
 
@@ -97,14 +98,25 @@ WINDOW = 48                 # cycles in which a written set may be captured
 # holds the new LOCK with the old FREQ_WORD.
 LOCK_EDGE = UPDATE_EDGE
 WORD_EDGE = UPDATE_EDGE + 1
-# After an smp reset release the resent set restarts the loop within 4 hclk
-# plus 6 smp_clk cycles when no other set is in transit, which is 14 lines
-# after the release at 10 ns.
-RESEND_LINES = 20
 
 # smp_clk periods of the speed grades and the hclk period, in ps
 GRADES_PS = (12500, 10000)
 HCLK_PS = 20000
+
+# After an smp reset the hclk side sends the set again with the load flag.
+# From the release of smp_rst_n the reset synchronizer takes up to 2 smp_clk
+# cycles, the hclk side sees the release and raises the request within
+# 4 hclk cycles, and the smp side captures the set and restarts the loop
+# within 4 more smp_clk cycles. With no other set in transit the restart
+# edge thus comes less than 4 hclk + 6 smp_clk cycles after the release:
+# 155 ns or 12.4 lines at 12.5 ns, 140 ns or 14 lines at 10 ns.
+RESEND_LINES = max(math.ceil((4 * HCLK_PS + 6 * period) / period) for period in GRADES_PS)
+
+# A loop check this many lines after each LOCK change of the acquisition run
+# reads FREQ_WORD and then STATUS about 200 ns after the change, inside the
+# first snapshot period that carries the new LOCK in most phases at both
+# grades.
+LOCK_CHECK_LINES = 6
 
 
 class Program:
@@ -126,6 +138,7 @@ class Program:
         # Lines between which a loop restart or reset that the model puts at
         # a cycle really happens, where the handshakes decide the edge
         self.spans = {}
+        self.held_lines = set()
 
     @property
     def cycle(self):
@@ -195,8 +208,10 @@ class Program:
         self.play(next_symbol * SYMBOL_CYCLES - hold - 6, hold)
         self.play(next_symbol * SYMBOL_CYCLES - 6, 2, junk=True)
         self.events[self.cycle].append(("reset", Config.from_registers(self.registers), True))
-        # released between the edges that take the two lines before the junk
-        self.spans[self.cycle] = (self.cycle - 3, self.cycle + RESEND_LINES)
+        # Released between the edges that take the last line of the hold and
+        # the first junk line, so the restart comes within RESEND_LINES lines
+        # of the edge that takes the last line of the hold.
+        self.spans[self.cycle] = (self.cycle - 3, self.cycle - 3 + RESEND_LINES)
         return at
 
     def capture(self, line, burst):
@@ -212,6 +227,7 @@ class Program:
         self.item(PAUSED, CAPTURE, burst)
         self.item(RESUME)
         for _ in range(pulses):
+            self.held_lines.add(self.cycle)
             self.lines.append(self.stream[line])
 
     def sorted_items(self):
@@ -228,9 +244,37 @@ def update_cycle(symbol):
     return symbol.end_cycle + UPDATE_EDGE
 
 
+def restart_spans(program):
+    """Spans of the loop restarts: frequency loads and smp reset releases."""
+    return [program.spans[cycle] for cycle, events in program.events.items()
+            for kind, _, load in events if kind == "reset" or (kind == "config" and load)]
+
+
+def restart_wins(program, choose=None):
+    """The configuration that a decision or loop update sees, where a restart
+    on a symbol's lock edge wins over the symbol's update.
+
+    The tracker then discards the whole update, while the model applies it
+    after the restart. The model therefore runs that update with the loop
+    off and the lock count cleared, which leaves the restarted loop as it is.
+    """
+    exact = set()
+    for cycle, events in program.events.items():
+        for kind, _, load in events:
+            if (kind == "reset" or (kind == "config" and load)) and program.spans[cycle] == (cycle, cycle):
+                exact.add(cycle)
+
+    def pick(kind, symbol, cycle, default):
+        config = default if choose is None else choose(kind, symbol, cycle, default)
+        if kind == "update" and cycle in exact:
+            return replace(config, track_en=0, lock_thresh=0)
+        return config
+    return pick
+
+
 def run_model(program, segments, choose=None):
     receiver = Receiver(segments, program.initial)
-    return receiver.run(program.lines, program.events, choose)
+    return receiver.run(program.lines, program.events, restart_wins(program, choose))
 
 
 def candidates(program, segments):
@@ -244,7 +288,7 @@ def candidates(program, segments):
     base = run_model(program, segments)
     first = min(at for at, _ in program.bursts)
     start = Receiver(segments, program.initial)
-    start.run(program.lines, program.events, stop=first)
+    start.run(program.lines, program.events, restart_wins(program), stop=first)
     windows = []
     for at, prefixes in program.bursts:
         events = []
@@ -267,7 +311,7 @@ def candidates(program, segments):
             return table.get((kind, symbol.end_cycle), default)
 
         receiver = copy.deepcopy(start)
-        symbols = receiver.run(program.lines, program.events, choose, first=first)
+        symbols = receiver.run(program.lines, program.events, restart_wins(program, choose), first=first)
         key = tuple((s.record, s.freq, s.lock, s.e) for s in symbols)
         if key not in results:
             results[key] = symbols
@@ -289,22 +333,38 @@ def loop_states(program, symbols):
     Updates are exact. A restart or reset whose edge the handshakes decide
     takes the span that the program gives it, and the state before the first
     line (line -1) is the one that the initial set leaves.
+
+    smp_rst_n asserted between a symbol's lock and word edges leaves the word
+    as it was. A restart on the lock edge discards the update (restart_wins).
+    A restart on the word edge, or one whose span holds either edge, has more
+    than one outcome, which the model does not follow, so programs keep
+    restarts clear of the loop updates.
     """
     changes = []
+    halts = []
     for cycle, events in program.events.items():
         for kind, config, load in events:
             if kind == "halt":
                 changes.append((program.spans[cycle], 0, 0, 0))
+                halts.append(cycle)
             elif kind == "reset" or (kind == "config" and load):
                 changes.append((program.spans[cycle], 0, config.freq_init, 0))
+    restarts = restart_spans(program)
     for symbol in symbols:
         if symbol.update_config is None:
             continue
-        at = symbol.end_cycle + LOCK_EDGE
-        changes.append(((at, at), 1, None, symbol.lock))
-        at = symbol.end_cycle + WORD_EDGE
-        changes.append(((at, at), 2, symbol.freq, None))
+        lock_at = symbol.end_cycle + LOCK_EDGE
+        word_at = symbol.end_cycle + WORD_EDGE
+        for earliest, latest in restarts:
+            assert (earliest, latest) == (lock_at, lock_at) or latest < lock_at or earliest > word_at, \
+                "a restart in lines %d to %d meets the loop update at line %d" % (earliest, latest, lock_at)
+        changes.append(((lock_at, lock_at), 1, None, symbol.lock))
+        if not any(lock_at < halt <= word_at for halt in halts):
+            changes.append(((word_at, word_at), 2, symbol.freq, None))
     changes.sort(key=lambda change: (change[0], change[1]))
+    # The testbench times held lines at the end of their capture
+    assert not any(line in program.held_lines for change in changes for line in change[0]), \
+        "a loop state starts on a line held through a capture"
 
     states = [(-1, -1, program.initial.freq_init, 0)]
     previous = -1
@@ -333,6 +393,15 @@ def snapshot_ages(smp_ps, hclk_ps):
 
 def arrive_all(program, symbols):
     return [ARRIVE] * len(symbols), [0] * len(symbols)
+
+
+def lock_checks(program, symbols):
+    """A loop check LOCK_CHECK_LINES after each LOCK change of a loop update."""
+    states = loop_states(program, symbols)
+    for before, after in zip(states, states[1:]):
+        earliest, latest, _, lock = after
+        if earliest == latest and lock != before[3]:
+            program.item(LOOP_CHECK, at=earliest + LOCK_CHECK_LINES)
 
 
 # Runs
@@ -384,7 +453,12 @@ def run_acquisition(stream):
     program.idle(400)
     program.item(LOOP_CHECK)
     program.item(DROP_EPOCH, 0)
-    return program, arrive_all
+
+    def outcomes(program, symbols):
+        lock_checks(program, symbols)
+        return arrive_all(program, symbols)
+
+    return program, outcomes
 
 
 def run_stalls(stream):

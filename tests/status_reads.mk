@@ -1,13 +1,18 @@
-# Status reads of release 1.5 at both speed grades, on the RTL
+# Status reads of the RTL of releases 1.4 to 2.1 at both speed grades, in the
+# top-level bench and in a unit bench of ppmr_regs
 
 include tools/sim.mk
 
 STATUS_READS_DIR ?= build/status_reads
 STATUS_READS_PERIODS := 12.5 10.0
-STATUS_READS_BENCH = $(ECO_SRC)/tb/ppmr_rx_tb.sv
-STATUS_READS_CASES = +cases=$(ECO_SRC)/tests/cases/
+STATUS_READS_LABEL := the RTL of releases 1.4 to 2.1
+STATUS_READS_BENCH = $(POWER_ECO_SRC)/tb/ppmr_rx_tb.sv
+STATUS_READS_CASES = +cases=$(POWER_ECO_SRC)/tests/cases/
+# The acquisition run has 70 loop checks of at least five judged reads each,
+# so a run whose loop checks did not all run falls below this
+STATUS_READS_FLOOR := 350
 
-.PHONY: check-status-reads check-status-reads-faults status-reads-old-check
+.PHONY: check-status-reads check-status-reads-faults status-reads-old-check check-status-unit check-status-unit-faults
 
 # status_run: log, RTL files, smp_clk period in ns
 define status_run
@@ -16,24 +21,27 @@ $(SIM_RTL) $(2) $(STATUS_READS_BENCH) $(SIM_TOP) ppmr_rx_tb +test=acquisition $(
 endef
 
 # The acquisition run of the patched bench, whose loop checks read STATUS and
-# FREQ_WORD at every step of the lock
-check-status-reads: $(ECO_SRC)/design.json
+# FREQ_WORD at every step of the lock and after each LOCK change
+check-status-reads: $(POWER_ECO_SRC)/design.json
 	@mkdir -p $(STATUS_READS_DIR)
 	@status=0; \
 	for period in $(STATUS_READS_PERIODS); do \
 	  log=$(STATUS_READS_DIR)/acquisition_$$period.log; \
-	  $(call status_run,$$log,$(ECO_RTL_FILES),$$period); code=$$?; \
+	  $(call status_run,$$log,$(POWER_ECO_RTL_FILES),$$period); code=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
-	  echo "acquisition at $$period ns: $${verdict:-no verdict}, exit $$code, $$(grep -m 1 'consistent status reads' $$log)"; \
+	  judged=$$(sed -n 's/^run acquisition: \([0-9]*\) status reads judged$$/\1/p' $$log); \
+	  echo "acquisition at $$period ns: $${verdict:-no verdict}, exit $$code, $${judged:-no count of} status reads judged, $$(grep -m 1 'consistent status reads' $$log)"; \
 	  if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL:' $$log; then \
 	    grep -m 3 'BENCH FAIL:' $$log; status=1; fi; \
+	  if [ -z "$$judged" ] || [ "$$judged" -lt $(STATUS_READS_FLOOR) ]; then \
+	    echo "acquisition at $$period ns judged $${judged:-no} status reads, fewer than $(STATUS_READS_FLOOR)"; status=1; fi; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "STATUS_READS FAIL: acquisition of release 1.5"; exit 1; fi; \
-	echo "STATUS_READS PASS: acquisition of release 1.5 at $(STATUS_READS_PERIODS) ns"
+	if [ $$status -ne 0 ]; then echo "STATUS_READS FAIL: acquisition of $(STATUS_READS_LABEL)"; exit 1; fi; \
+	echo "STATUS_READS PASS: acquisition of $(STATUS_READS_LABEL) at $(STATUS_READS_PERIODS) ns, at least $(STATUS_READS_FLOOR) status reads judged"
 
 # Planted faults of the status crossing, each a patch of the patched RTL in
 # tests/status_reads/ with the bench message that it must give
-STATUS_READS_FAULTS := freq_word_lsb first_snapshot late_snapshot older_word
+STATUS_READS_FAULTS := freq_word_lsb first_snapshot late_snapshot older_word lock_lag
 STATUS_READS_FAULT_DIR := $(STATUS_READS_DIR)/faults
 
 STATUS_READS_MESSAGE_freq_word_lsb := ns, snapshot taken from
@@ -44,17 +52,19 @@ STATUS_READS_MESSAGE_late_snapshot := ns, snapshot taken from
 STATUS_READS_WHAT_late_snapshot := a snapshot one handshake late
 STATUS_READS_MESSAGE_older_word := returns an older loop state than a read before it
 STATUS_READS_WHAT_older_word := a FREQ_WORD read after STATUS that returns the snapshot before
+STATUS_READS_MESSAGE_lock_lag := between FREQ_WORD reads
+STATUS_READS_WHAT_lock_lag := LOCK from the snapshot before the one of FREQ_WORD
 
 # status_fault: fault name
 define status_fault
 rm -rf $(STATUS_READS_FAULT_DIR)/$(1); mkdir -p $(STATUS_READS_FAULT_DIR)/$(1); \
-cp -r $(ECO_SRC)/rtl $(STATUS_READS_FAULT_DIR)/$(1)/; \
+cp -r $(POWER_ECO_SRC)/rtl $(STATUS_READS_FAULT_DIR)/$(1)/; \
 if ! patch -d $(STATUS_READS_FAULT_DIR)/$(1) -p1 --no-backup-if-mismatch < tests/status_reads/$(1).patch \
   > $(STATUS_READS_FAULT_DIR)/$(1)/patch.log 2>&1; then \
   cat $(STATUS_READS_FAULT_DIR)/$(1)/patch.log; echo "FAULTS FAIL: tests/status_reads/$(1).patch does not apply"; status=1; \
 else for period in $(STATUS_READS_PERIODS); do \
   log=$(STATUS_READS_FAULT_DIR)/$(1)/acquisition_$$period.log; \
-  $(call status_run,$$log,$(patsubst $(ECO_SRC)/rtl/%,$(STATUS_READS_FAULT_DIR)/$(1)/rtl/%,$(ECO_RTL_FILES)),$$period); \
+  $(call status_run,$$log,$(patsubst $(POWER_ECO_SRC)/rtl/%,$(STATUS_READS_FAULT_DIR)/$(1)/rtl/%,$(POWER_ECO_RTL_FILES)),$$period); \
   if grep -q -E '^BENCH FAIL$$' $$log && grep -F 'BENCH FAIL: ' $$log | grep -q -F '$(STATUS_READS_MESSAGE_$(1))'; then \
     echo "FAULTS PASS: acquisition at $$period ns fails on $(STATUS_READS_WHAT_$(1)): $$(grep -F 'BENCH FAIL: ' $$log | grep -m 1 -F '$(STATUS_READS_MESSAGE_$(1))')"; \
   else \
@@ -64,9 +74,70 @@ else for period in $(STATUS_READS_PERIODS); do \
 done; fi;
 endef
 
-check-status-reads-faults: $(ECO_SRC)/design.json
+check-status-reads-faults: $(POWER_ECO_SRC)/design.json
 	@status=0; \
 	$(foreach fault,$(STATUS_READS_FAULTS),$(call status_fault,$(fault))) \
+	exit $$status
+
+# Unit bench of ppmr_regs with the smp reset synchronizer and the tracker, at
+# both grades: ages over a phase sweep, the consistent read, smp_rst_n pulses
+# of the minimum low time and more, the reads after hresetn, and the
+# restarted loop after a set with the load-frequency flag
+STATUS_UNIT_DIR = $(STATUS_READS_DIR)/unit
+STATUS_UNIT_RTL := ppmr_sync.sv ppmr_reset_sync.sv ppmr_clock_gate.sv ppmr_tracker.sv ppmr_regs.sv
+STATUS_UNIT_SUMMARY := ^(free running|consistent reads|smp_rst_n pulses|hresetn pulses|restarts)
+
+# status_unit_run: log, RTL folder, smp_clk period in ns, plusargs
+define status_unit_run
+$(SIM_RTL) $(addprefix $(2)/,$(STATUS_UNIT_RTL)) tests/status_reads/regs_tb.sv $(SIM_TOP) regs_tb +period_ns=$(3) $(4) \
+  > $(1) 2>&1
+endef
+
+check-status-unit: $(POWER_ECO_SRC)/design.json
+	@mkdir -p $(STATUS_UNIT_DIR)
+	@status=0; \
+	for period in $(STATUS_READS_PERIODS); do \
+	  log=$(STATUS_UNIT_DIR)/unit_$$period.log; \
+	  $(call status_unit_run,$$log,$(POWER_ECO_SRC)/rtl,$$period); code=$$?; \
+	  verdict=$$(grep -E '^UNIT (PASS|FAIL)' $$log | tail -n 1); \
+	  echo "unit bench at $$period ns: $${verdict:-no verdict}, exit $$code"; \
+	  grep -E '$(STATUS_UNIT_SUMMARY)' $$log | sed 's/^/  /'; \
+	  if [ $$code -ne 0 ] || [ "$$verdict" != "UNIT PASS" ]; then grep -m 5 'UNIT FAIL: [a-z]' $$log; status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "STATUS_UNIT FAIL: ppmr_regs of $(STATUS_READS_LABEL)"; exit 1; fi; \
+	echo "STATUS_UNIT PASS: ppmr_regs of $(STATUS_READS_LABEL) at $(STATUS_READS_PERIODS) ns"
+
+# The unit bench must fail with smp_rst_n pulses of 1 ns, below the minimum
+# low time, by reporting missed pulses, and on a status request synchronizer
+# of one stage, by reporting snapshots younger than 2 Th
+check-status-unit-faults: $(POWER_ECO_SRC)/design.json
+	@mkdir -p $(STATUS_UNIT_DIR)/fresh_copy
+	@status=0; \
+	for period in $(STATUS_READS_PERIODS); do \
+	  log=$(STATUS_UNIT_DIR)/short_pulses_$$period.log; \
+	  $(call status_unit_run,$$log,$(POWER_ECO_SRC)/rtl,$$period,+pulse_ns=1 +pulse_spread_ns=0); \
+	  missed=$$(sed -n 's/^smp_rst_n pulses of 1.0 to 1.0 ns: \([0-9]*\) of .*/\1/p' $$log); \
+	  if grep -q -E '^UNIT FAIL' $$log && [ -n "$$missed" ] && [ "$$missed" -gt 0 ]; then \
+	    echo "FAULTS PASS: unit bench at $$period ns reports $$missed missed smp_rst_n pulses of 1 ns: $$(grep -m 1 'missed:' $$log)"; \
+	  else \
+	    grep -m 3 -E 'UNIT FAIL|^smp_rst_n pulses|error' $$log; \
+	    echo "FAULTS FAIL: unit bench at $$period ns reports no missed smp_rst_n pulse of 1 ns"; status=1; \
+	  fi; \
+	done; \
+	rm -rf $(STATUS_UNIT_DIR)/fresh_copy/rtl; cp -r $(POWER_ECO_SRC)/rtl $(STATUS_UNIT_DIR)/fresh_copy/; \
+	if ! patch -d $(STATUS_UNIT_DIR)/fresh_copy -p1 --no-backup-if-mismatch < tests/status_reads/fresh_copy.patch \
+	  > $(STATUS_UNIT_DIR)/fresh_copy/patch.log 2>&1; then \
+	  cat $(STATUS_UNIT_DIR)/fresh_copy/patch.log; echo "FAULTS FAIL: tests/status_reads/fresh_copy.patch does not apply"; exit 1; fi; \
+	for period in $(STATUS_READS_PERIODS); do \
+	  log=$(STATUS_UNIT_DIR)/fresh_copy/unit_$$period.log; \
+	  $(call status_unit_run,$$log,$(STATUS_UNIT_DIR)/fresh_copy/rtl,$$period); \
+	  if grep -q -E '^UNIT FAIL' $$log && grep -q 'UNIT FAIL: age' $$log; then \
+	    echo "FAULTS PASS: unit bench at $$period ns fails on a one-stage status request synchronizer: $$(grep -m 1 'UNIT FAIL: age' $$log)"; \
+	  else \
+	    grep -m 3 -E 'UNIT FAIL|error' $$log; \
+	    echo "FAULTS FAIL: unit bench at $$period ns did not fail on a one-stage status request synchronizer"; status=1; \
+	  fi; \
+	done; \
 	exit $$status
 
 # A record, not a check: the bench before its status reads were judged one by
