@@ -356,9 +356,9 @@ smp_rst_n pulse lasts at least 3 hclk cycles (below). The smp side takes no
 snapshot while smp_clk stops, for example through a capture burst in test
 mode, so reads then return the last one for as long as the clock stays
 stopped. The first snapshot after hresetn is the other exception (below).
-The bounds are outer bounds. With the bench's clocks the measured ages lie
-between 42.5 and 195 ns at 80 MHz and between 50 and 200 ns at 100 MHz, and
-the hclk side copies a snapshot every 8 hclk cycles.
+The bounds are outer bounds. Over the hclk phases of the unit simulation in
+``make check-status-unit`` the ages lie between 42.5 and 195 ns at 80 MHz
+and between 50 and 200 ns at 100 MHz.
 
 The snapshot holds the loop as it stood just before its smp_clk edge. For
 example, in the 100 MHz grade a FREQ_WORD read whose data phase starts at
@@ -410,9 +410,11 @@ the reset values of the configuration. A pulse that ends while a request is
 inside the hclk synchronizer can also leave three transitions in the status
 handshake instead of one, after which the hclk side copies every 2 to 3 hclk
 cycles and a copy can meet a change of the snapshot, so a read can return a
-mix of two snapshots. Pulses of 10 ns and more were not missed in a directed
-simulation at either grade, and pulses up to 18 ns gave the fast handshake,
-so the minimum leaves a margin of more than three times.
+mix of two snapshots. In the design review's directed simulation (review
+ST-1, ST-2) pulses of 10 ns and more were never missed and pulses up to
+18 ns gave the fast handshake, so the minimum leaves a margin of more than
+three times. In ``make check-status-unit-faults``, 1 ns pulses were missed 5
+times in 100 at 80 MHz and 15 times at 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -424,9 +426,11 @@ so the minimum leaves a margin of more than three times.
    * - Reads after hresetn rises
      - 0 until the first snapshot reaches the register, at most 3 Th + 3 Ts
        after the release (97.5 ns at 80 MHz, 90 ns at 100 MHz). That
-       snapshot can be the one that the smp side was holding at the reset.
-       Until the second copy a read can therefore return a snapshot up to
-       the reset's low time plus 8 Th + 6 Ts old, an exception to the age
+       snapshot can be the one that the smp side was holding at the reset,
+       whose own copy, due up to 3 hclk cycles after hresetn fell, was
+       lost. Until the second copy a read can therefore return a snapshot
+       up to the reset's low time plus 11 Th + 6 Ts old (295 ns at 80 MHz,
+       280 ns at 100 MHz, plus the low time), an exception to the age
        bound. The age bound holds again from the second copy, which comes
        at most 6 Th + 6 Ts after the first. LOCK and FREQ_WORD show the
        loop restarted by the default set within the 12-cycle bound above.
