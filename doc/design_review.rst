@@ -33,7 +33,10 @@ grade, was read against the requirements, the limits of both grades,
 before the grade's layout existed, with release 1.5's layout re-timed at
 10 ns on our extraction as its test case (GR-1 to GR-8). The grade's
 layout, its flow changes and its record were read the same way once the
-layout existed (GR-9 to GR-12).
+layout existed (GR-9 to GR-12). Release 2.1's status-read rule, the model's
+windows and the bench's check were read against ``ppmr_regs`` and the
+tracker by a reader who had no part in them, with directed simulations of
+each case (ST-1 to ST-14).
 
 .. list-table::
    :header-rows: 1
@@ -880,13 +883,16 @@ layout existed (GR-9 to GR-12).
        builds release 1.1 with the grade's settings and no message, and a
        later run without it keeps that database.
      - minor
-     - Not changed in release 2.0. The Makefile sets FLOW_GRADE only for
-       release 2.0's recipes, so ``make`` and ``make signoff`` from a
-       clean shell are not affected, and the release run's five DEFs of
-       releases 1.1 to 1.5 equal their records. The stages of releases 1.1
-       to 1.5 should run with the variable cleared, and the settings should
-       name the grade in each log.
-     - the release run's DEF hashes of releases 1.1 to 1.5 (runs/21)
+     - Release 2.1: the top-level make drops a FLOW_GRADE that comes from
+       the shell, with a message, and release 2.0's recipes set the grade
+       for their sub-makes. ``make FLOW_GRADE=...`` on the command line
+       still passes it on, and a build already made with the grade is not
+       rebuilt by itself, since the stamps do not hash the variable. The
+       logs do not name the grade, because that would change the settings
+       file that every stage hashes.
+     - a fresh build of releases 1.1 to 1.5 with FLOW_GRADE exported gives
+       the recorded DEFs, where the earlier Makefile gave release 1.5 the
+       grade's floorplan and another DEF (runs/22)
    * - GR-12
      - The plan said that sign-off passes at both grades, where the record
        gives the 100 MHz verdict as open, and the layout's first sign-off
@@ -896,3 +902,171 @@ layout existed (GR-9 to GR-12).
      - The plan states the 100 MHz verdict as open with its reason, and the
        release run signs off both configurations with ``--record``.
      - ``make signoff``, runs/signoff.csv
+   * - ST-1
+     - An smp_rst_n pulse shorter than about 10 ns can pass between two hclk
+       edges without reaching the hclk side's synchronizer. The smp side is
+       reset while the hclk side neither clears the status register nor
+       sends the set again, so the smp copy keeps FREQ_INIT 0x0000 and
+       LOCK_THRESH 0x040 while the registers hold other values and
+       CONFIG_BUSY reads 0. In 300 pulses of 1 ns the review saw 20 missed
+       at 80 MHz and 34 at 100 MHz.
+     - major
+     - The RTL and the layout do not change in release 2.1. The interface
+       requires smp_rst_n to stay low for at least 3 hclk cycles (60 ns),
+       and the integration notes repeat it. A later release could stretch
+       the reset into the hclk domain.
+     - ``make check-status-unit`` (100 pulses of 60 to 120 ns at each grade,
+       none missed); ``make check-status-unit-faults`` (1 ns pulses, 5 and
+       15 of 100 missed)
+   * - ST-2
+     - A short smp_rst_n pulse that ends while a status request is inside
+       the hclk synchronizer leaves three transitions in the handshake
+       instead of one. The hclk side then copies every 40 to 60 ns, against
+       the rule's 120 ns or more, and a copy can meet a change of the
+       snapshot (2.5 ns apart at 80 MHz, on the same edge at 100 MHz), so a
+       read can return a mix of two snapshots. The sign-off configuration's
+       reason for the snapshot crossing did not hold after such a pulse.
+     - major
+     - The same 3-cycle minimum, which covers the pulses of up to 18 ns that
+       gave the fast handshake in the review. The crossing's reason in each
+       sign-off configuration states the condition.
+     - ``make check-status-unit`` (copy spacing and ages with 60 to 120 ns
+       pulses); the fast handshake itself only in the review's directed
+       simulation
+   * - ST-3
+     - After an smp_rst_n pulse shorter than 3 Th - 2 Ts an old acknowledge
+       can still be high when the smp side restarts, so the first fresh
+       snapshot came up to 16 smp_clk edges after the release, later than
+       the rule's 5 Ts + 3 Th.
+     - minor
+     - The rule says that its reset figures need the minimum pulse.
+     - ``make check-status-unit``: first snapshot within 119.6 and 108.1 ns
+       of the release (rule 122.5 and 110 ns)
+   * - ST-4
+     - After hresetn the first copy can be the snapshot that the smp side
+       held through the reset, and its own copy, due up to 3 hclk cycles
+       after the fall, is lost. Reads until the second copy returned
+       snapshots up to the low time plus 261 ns old at 80 MHz, beyond the
+       age bound, which the rule stated with no exception.
+     - major
+     - The rule gives the exception: up to the low time plus 11 Th + 6 Ts
+       until the second copy. The first statement of the exception (low
+       time plus 8 Th + 6 Ts) failed the unit bench and was corrected.
+     - ``make check-status-unit`` (100 hresetn pulses a grade: low time
+       plus 261.0 and 258.0 ns, rule 295 and 280 ns); the bench's reads
+       after hresetn in the hclk_reset run
+   * - ST-5
+     - CONFIG_BUSY = 0 does not mean that LOCK and FREQ_WORD show the set
+       just written. After a FREQ_INIT write the first STATUS read with
+       CONFIG_BUSY = 0 returned LOCK 1 from before the restart in 100 of 100
+       trials. The rule gave the 12-cycle bound for DROP_COUNT only, though
+       the restart happens on the edge of the clear.
+     - major
+     - The rule applies the same bound to LOCK and FREQ_WORD after every set
+       with the load-frequency flag, the default set after hresetn
+       included.
+     - ``make check-status-unit`` (12 FREQ_INIT writes and 12 hresetn pulses
+       a grade: the old loop read up to 5 and 6 hclk cycles after
+       CONFIG_BUSY reads 0, rule none from 12)
+   * - ST-6
+     - The smp reset clears the snapshot asynchronously, and a copy can take
+       it on the same edge (38 of about 6,600 pulses within 0.5 ns), so each
+       bit of a read in the first three cycles can be old, cleared or
+       metastable. The rule called it a value taken during the reset.
+     - minor
+     - The rule calls such a read undefined and tells software to discard
+       it.
+     - none: the bench reads status only from the eighth line after an
+       smp reset
+   * - ST-7
+     - The consistent read (FREQ_WORD, STATUS, FREQ_WORD) was stated for
+       back-to-back transfers only. With the third data phase 9 cycles
+       after the first, 59 of 528 accepted triples at 80 MHz paired LOCK
+       with a word of another snapshot.
+     - minor
+     - The rule allows idle cycles while the first and last data phase
+       start at most 6 hclk cycles apart, since two copies are at least 7
+       apart.
+     - ``make check-status-unit`` (back to back: 298 and 292 of 400 triples
+       with equal words, each LOCK paired right); the bench's consistent
+       read in every loop check
+   * - ST-8
+     - Every bound of the rule is an outer bound: measured ages are 42.5 to
+       195 ns at 80 MHz and 50 to 200 ns at 100 MHz, and copies come every
+       8 hclk cycles. The loose lower bound lets a copy one cycle early pass
+       the top-level bench at 10 ns.
+     - minor
+     - The rule keeps the derived bounds and gives the measured figures
+       beside them. The unit bench catches the early copy.
+     - ``make check-status-unit``; ``make check-status-unit-faults``
+       (one-stage request synchronizer: ages of 34.7 and 33.4 ns fail)
+   * - ST-9
+     - The model gave the word update of a symbol whose E13 edge falls after
+       an smp reset, which the RTL never makes, and applied a symbol's
+       update after a load on its E12 edge, where the tracker's load wins.
+       The bench then rejects a correct design (a reset placed before a
+       symbol's E13 edge failed at both grades). No case of the bench hit
+       either.
+     - major
+     - ``loop_states`` drops the cut update and ``restart_wins`` keeps the
+       load. A load on E13, or a restart span over an update edge, stops
+       the model with an assertion.
+     - the review's reset case, which fails with the earlier model and
+       passes with this one at both grades (runs/22)
+   * - ST-10
+     - The STATUS reads of the CONFIG_BUSY polls and the reads around
+       hresetn were not judged, so a status register that hresetn does not
+       clear passed every run at both grades.
+     - major
+     - The bench judges the LOCK bit of every poll in traffic, and a STATUS
+       and a FREQ_WORD read after each hresetn by the rule's exception. Those
+       reads land on the third and fourth hclk edges after the release,
+       where the held snapshot may already be in, so the top-level bench
+       still passes that fault. The unit bench requires 0 on the first two
+       edges.
+     - ``make check-status-unit``; the fault itself is not planted in the
+       project's targets
+   * - ST-11
+     - The check of LOCK against its word was reached by chance: 3 or 4 of
+       acquisition's 17 LOCK changes had a loop check soon after, and LOCK
+       taken from the snapshot before its word's passed at 10 ns at every
+       hclk phase.
+     - minor
+     - The model places a loop check 6 lines after each LOCK change that it
+       knows (16 in acquisition).
+     - ``make check-status-reads-faults``, fault ``lock_lag``, at both
+       grades
+   * - ST-12
+     - The status target passed a run that judged no read, and DROP_COUNT is
+       judged only by the drop ranges: DROP_COUNT one snapshot late passes
+       acquisition at both grades.
+     - minor
+     - The bench prints the reads that it judged, and
+       ``check-status-reads`` requires 350 (acquisition judges 422 and 419).
+       DROP_COUNT reads keep their range checks, which catch the late count
+       in drop_clear at 12.5 ns and smp_reset at 10 ns.
+     - ``make check-status-reads``; an acquisition case with its loop checks
+       removed judged 2 reads and failed the target (runs/22)
+   * - ST-13
+     - The bench's window admitted a state that starts less than one
+       smp_clk period before its late end; the resend span was 20 lines
+       where the derivation gives 14; held capture lines are time-stamped
+       at the resume; the status targets ran release 1.2's RTL under the
+       name of release 1.5; and the hclk_reset run fails at 10 ns with the
+       hclk offset at 4.9 or 14.2 ns, since an smp edge then takes the cut
+       set.
+     - note
+     - The window counts discrete smp edges, the span is derived from the
+       periods, the model asserts that no loop state starts or ends on a
+       held line, and the targets run the RTL of releases 1.4 to 2.1. The
+       hclk_reset phase dependence is older than release 2.1 and is not
+       changed.
+     - ``make check-status-reads``; the hclk phase case only in the review
+   * - ST-14
+     - Wording: "at most two words" fails for symbols without guard slots
+       or across a restart, the synchronizer latency leaves out
+       metastability, and the integration notes said that STATUS reads 0
+       during an smp reset, where CONFIG_BUSY can read 1.
+     - note
+     - Each sentence is corrected.
+     - none needed

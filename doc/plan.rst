@@ -1046,3 +1046,36 @@ tt, read order +0.05 ns or more at ss and ff. ``make check-datapath``
 times setup and hold at ss and ff in every mode with the fill as laid,
 bounded by grounded fill for late paths and no fill for early ones.
 ``make check-dropin`` compares the DEF with release 1.5's.
+
+Release 2.1: status reads
+-------------------------
+
+Release 2.1 is release 2.0's database, unchanged, signed off at both grades
+with a corrected testbench. Release 2.0's bench read STATUS and then
+FREQ_WORD 60 ns apart and required both to come from one loop state, within
+a window of smp lines that was set at 12.5 ns. The two reads can fall on
+either side of a new status snapshot, and at 10 ns they did in the
+acquisition run, so the 100 MHz grade stayed open. The design was right and
+the specification left the case open, so release 2.1 states what every
+status read returns (:doc:`interface`, section Status reads) and judges
+each read by that rule.
+
+- The rule: a read returns the status register at the hclk edge that starts
+  its data phase. The snapshot there was taken more than 2 Th and at most
+  8 Th + 6 Ts before that edge (40 to 235 ns at 80 MHz, 40 to 220 ns at
+  100 MHz), and no read returns an older snapshot than one before it.
+  LOCK is updated one smp_clk edge ahead of FREQ_WORD, so one snapshot can
+  pair a new LOCK with the previous word. Software pairs LOCK with
+  FREQ_WORD by reading FREQ_WORD, STATUS and FREQ_WORD back to back until
+  the words agree. smp_rst_n must stay low for 3 hclk cycles, because the
+  RTL's hclk side can miss a shorter pulse (review ST-1, ST-2).
+- The model writes every candidate's loop states with the smp lines at
+  which each can start (exact for loop updates, a span for restarts and
+  resets), and one file per grade with the age bounds. The bench
+  time-stamps every line and every read's data phase, and accepts a read
+  whose value is a state that its own window can hold, with the reads of a
+  check in snapshot order.
+- The RTL, the constraints and the layout do not change. The final DEF
+  stays byte for byte that of release 2.0, and the same configurations sign
+  it off: ``signoff/ppmr_rx_100mhz.toml`` at 100 MHz and
+  ``signoff/ppmr_rx_r20_80mhz.toml`` at 80 MHz.
