@@ -223,3 +223,14 @@ Overflow is global routing's, DRC the router's markers and the kit deck's.
      - 22,458 cells placed, 48.6%; dec insertion 3.302 ns (sign-off's),
        3.424 ns (ours); 115.68 mW at 100 MHz; 100 MHz OPEN on the locked
        bench's acquisition run
+   * - 22 release 2.1, status reads judged per read
+     - 80a8695
+     - sign-off of releases 1.5 and 2.1 (both grades) on release 2.0's
+       database
+     - +0.490 (sign-off, 100 MHz, capture)
+     - 0
+     - +0.112
+     - 23 tracks (global route, release 2.0)
+     - 0
+     - release 2.0's layout byte for byte; 100 MHz PASS with the bench,
+       netlists, mutants and coverage at 10 ns

@@ -22,7 +22,7 @@ ppmr_rx_100mhz,exceptions,30
 ppmr_rx_100mhz,hold_slack_ns,0.112318
 ppmr_rx_100mhz,max_delays_ns,43.333
 ppmr_rx_100mhz,period_ns,10
-ppmr_rx_100mhz,power_mw,115.681
+ppmr_rx_100mhz,power_mw,115.668
 ppmr_rx_100mhz,setup_slack_ns,0.490046
 ppmr_rx_100mhz,synth_cells,15434
 ppmr_rx_100mhz,timed_endpoints,19380
@@ -78,7 +78,7 @@ ppmr_rx_eco4,exceptions,30
 ppmr_rx_eco4,hold_slack_ns,0.102843
 ppmr_rx_eco4,max_delays_ns,45.833
 ppmr_rx_eco4,period_ns,12.5
-ppmr_rx_eco4,power_mw,93.2674
+ppmr_rx_eco4,power_mw,93.2594
 ppmr_rx_eco4,setup_slack_ns,1.23799
 ppmr_rx_eco4,synth_cells,14217
 ppmr_rx_eco4,timed_endpoints,19391
@@ -92,7 +92,7 @@ ppmr_rx_r20_80mhz,exceptions,30
 ppmr_rx_r20_80mhz,hold_slack_ns,0.112318
 ppmr_rx_r20_80mhz,max_delays_ns,45.833
 ppmr_rx_r20_80mhz,period_ns,12.5
-ppmr_rx_r20_80mhz,power_mw,93.3907
+ppmr_rx_r20_80mhz,power_mw,93.3825
 ppmr_rx_r20_80mhz,setup_slack_ns,2.99005
 ppmr_rx_r20_80mhz,synth_cells,15434
 ppmr_rx_r20_80mhz,timed_endpoints,19380
