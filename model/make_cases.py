@@ -8,7 +8,7 @@ import math
 import os
 import sys
 from collections import defaultdict
-from dataclasses import replace
+from dataclasses import fields, replace
 
 import numpy as np
 
@@ -61,7 +61,7 @@ PLAY, IDLE, PAUSE, JUNK, HOLD = 0, 1, 2, 3, 4
 
 # Timed items of a run, carried out in order by the testbench
 (DROP_RANGE, DROP_EPOCH, LOOP_CHECK, ZERO_CHECK, PAUSED, RESUME, WRITES,
- SMP_RESET, DEC_RESET, STALL, READ_BURST, HCLK_CUT, DEC_STEP, DROP_STEP) = range(1, 15)
+ SMP_RESET, DEC_RESET, STALL, READ_BURST, HCLK_CUT, DEC_STEP, DROP_STEP, DROP_BURST) = range(1, 16)
 WRITE_AND_WAIT, HCLK_RESET_AND_WRITE, CAPTURE = 1, 2, 3
 
 # Outcome sets of an expected record
@@ -112,6 +112,20 @@ HCLK_PS = 20000
 # 155 ns or 12.4 lines at 12.5 ns, 140 ns or 14 lines at 10 ns.
 RESEND_LINES = max(math.ceil((4 * HCLK_PS + 6 * period) / period) for period in GRADES_PS)
 
+# A set cut by hresetn. The bench drops hresetn 1 ns after the set's request
+# rises, at most 4 hclk cycles after the line of the cut is driven, and an smp
+# edge that takes the request captures the held set two edges later. Past
+# this many lines the set has been captured or never will be. The cut comes
+# CUT_DELAY lines after the loop check before it, whose reads take up to 26
+# hclk cycles (52 lines at 10 ns), and the bench fails if it starts late.
+CUT_LINES = max(math.ceil((4 * HCLK_PS + 1000 + 2 * period) / period) for period in GRADES_PS) + 1
+CUT_DELAY = 60
+
+# Two bursts of back-to-back DROP_COUNT reads while the stepped dec reset
+# drops every other symbol, from this many lines after the FIFO takes up again
+DROP_READS = 60
+DROP_READS_AFTER = 40
+
 # A loop check this many lines after each LOCK change of the acquisition run
 # reads FREQ_WORD and then STATUS about 200 ns after the change, inside the
 # first snapshot period that carries the new LOCK in most phases at both
@@ -135,6 +149,7 @@ class Program:
         self.initial = Config.from_registers(self.registers)
         self.lists[0] = sorted((registers or {}).items())
         self.bursts = []
+        self.cuts = []
         # Lines between which a loop restart or reset that the model puts at
         # a cycle really happens, where the handshakes decide the edge
         self.spans = {}
@@ -191,8 +206,28 @@ class Program:
         for address, data in writes:
             self.registers[address] = data
             prefixes.append(Config.from_registers(self.registers))
-        self.bursts.append((at, prefixes))
+        self.bursts.append((at, prefixes, WINDOW))
         self.events[at + WINDOW].append(("config", prefixes[-1], False))
+
+    def cut(self, index, writes, at):
+        """Writes list index at cycle at, then hresetn falls while its set is
+        in transit.
+
+        hresetn resets the held set, so the smp side may capture the set
+        with any of its fields at the reset value, or not at all. Until the
+        default set after the release, the smp copy is then the set before
+        the write or one of those mixes. The load flag is the written set's.
+        """
+        self.lists[index] = list(writes)
+        self.item(HCLK_CUT, index, at=at)
+        sent = Config.from_registers({**self.registers, **dict(writes)})
+        default = Config.from_registers(RESET_VALUES)
+        names = [f.name for f in fields(Config) if getattr(sent, f.name) != getattr(default, f.name)]
+        mixes = []
+        for count in range(len(names) + 1):
+            for chosen in itertools.combinations(names, count):
+                mixes.append(replace(sent, **{name: getattr(default, name) for name in chosen}))
+        self.cuts.append((at, Config.from_registers(self.registers), mixes))
 
     def smp_reset(self, hold, next_symbol):
         """Asserts smp_rst_n before the edge of the current cycle for hold edges.
@@ -278,44 +313,64 @@ def run_model(program, segments, choose=None):
 
 
 def candidates(program, segments):
-    """Every outcome of the bursts that the specification allows, without repeats.
+    """Every outcome of the bursts and cut sets that the specification allows,
+    without repeats.
 
     The set written by a burst reaches the smp side at an unknown cycle of
     its window, and a later write of the burst may come in a later set, so
     each decision and loop update inside the window sees one of the burst's
-    prefixes, never an earlier one than the event before it.
+    prefixes, never an earlier one than the event before it. A cut set is
+    either never captured, or one of its mixes is captured in its window and
+    held after it, like a burst of one write.
     """
-    base = run_model(program, segments)
-    first = min(at for at, _ in program.bursts)
+    results = {}
+    for mixes in itertools.product(*([None] + mixes for _, _, mixes in program.cuts)):
+        bursts = list(program.bursts)
+        events = defaultdict(list, {cycle: list(items) for cycle, items in program.events.items()})
+        for (at, before, _), mix in zip(program.cuts, mixes):
+            if mix is not None:
+                bursts.append((at, [before, mix], CUT_LINES))
+                events[at + CUT_LINES].append(("config", mix, False))
+        if bursts:
+            window_candidates(program, segments, bursts, events, results)
+        else:
+            symbols = run_model(program, segments)
+            results.setdefault(tuple((s.record, s.freq, s.lock, s.e) for s in symbols), symbols)
+    return list(results.values())
+
+
+def window_candidates(program, segments, bursts, events, results):
+    """Adds the outcomes of each choice of prefix per decision and loop update
+    in the windows of bursts, given as (cycle, prefixes, lines), to results."""
+    base = Receiver(segments, program.initial).run(program.lines, events, restart_wins(program))
+    first = min(at for at, _, _ in bursts)
     start = Receiver(segments, program.initial)
-    start.run(program.lines, program.events, restart_wins(program), stop=first)
+    start.run(program.lines, events, restart_wins(program), stop=first)
     windows = []
-    for at, prefixes in program.bursts:
-        events = []
+    for at, prefixes, lines in bursts:
+        window = []
         for symbol in base:
             for kind, when in (("decide", decide_cycle(symbol)), ("update", update_cycle(symbol))):
-                if at <= when < at + WINDOW:
-                    events.append((when, kind, symbol.end_cycle))
-        events.sort()
-        options = list(itertools.combinations_with_replacement(range(len(prefixes)), len(events)))
-        windows.append((prefixes, events, options))
+                if at <= when < at + lines:
+                    window.append((when, kind, symbol.end_cycle))
+        window.sort()
+        options = list(itertools.combinations_with_replacement(range(len(prefixes)), len(window)))
+        windows.append((prefixes, window, options))
 
-    results = {}
     for combination in itertools.product(*(options for _, _, options in windows)):
         table = {}
-        for (prefixes, events, _), states in zip(windows, combination):
-            for (when, kind, end_cycle), state in zip(events, states):
+        for (prefixes, window, _), states in zip(windows, combination):
+            for (when, kind, end_cycle), state in zip(window, states):
                 table[(kind, end_cycle)] = prefixes[state]
 
         def choose(kind, symbol, cycle, default, table=table):
             return table.get((kind, symbol.end_cycle), default)
 
         receiver = copy.deepcopy(start)
-        symbols = receiver.run(program.lines, program.events, restart_wins(program, choose), first=first)
+        symbols = receiver.run(program.lines, events, restart_wins(program, choose), first=first)
         key = tuple((s.record, s.freq, s.lock, s.e) for s in symbols)
         if key not in results:
             results[key] = symbols
-    return list(results.values())
 
 
 def index_after(symbols, cycle):
@@ -609,6 +664,8 @@ def stepped_dec_reset(program, symbols, at, hold, result):
 
     pops = [n for n in steps[DEC_RESUME_EDGE - 1:] if n < restore]
     resume = release + SMP_RESUME_EDGE
+    program.item(DROP_BURST, DROP_READS, at=resume + DROP_READS_AFTER)
+    program.item(DROP_BURST, DROP_READS, at=resume + DROP_READS_AFTER)
     bounds = [at + SMP_BLOCK_EDGE, resume, restore + POINTER_EDGES + 1] + [n + POINTER_EDGES for n in pops]
     kept = 0
     dropped = 0
@@ -650,7 +707,8 @@ def run_dec_reset(stream):
     pushed before a reset leaves after it), with met_ready high in the first
     cycle after each release. A fourth reset runs dec_clk in steps, so that
     DROP_COUNT shows the exact edge at which each side of the FIFO takes up
-    again.
+    again, and two bursts of DROP_COUNT reads are judged against its exact
+    drops.
     """
     program = Program(stream, tuned())
     program.params[P_STATIC_TEST_CLK] = 1
@@ -705,14 +763,16 @@ def run_hclk_reset(stream):
     Covers DR-8 (a write and a read in the first cycle after the release)
     and DR-7 (the default set with the load flag reaches the loop). hresetn
     first falls just after a METRIC_SCALE write has raised its request, and
-    stays low for 60 symbols: the cut set must never reach smp, which keeps
-    the programmed set until the default set comes after the release.
+    stays low for 60 symbols. Until the default set comes after the release,
+    smp keeps the programmed set or holds the cut set with any of its fields
+    at their reset values. STATUS and FREQ_WORD are read in the first two
+    data phases after that release, and a second hresetn pulse in the same
+    pause carries the DR-8 write.
     """
     program = Program(stream, tuned(FREQ_INIT=MATCHED_FREQ, METRIC_SCALE=40))
     program.play_symbols(0, 200)
     program.item(LOOP_CHECK)
-    program.lists[2] = [(METRIC_SCALE, 0x2C)]
-    program.item(HCLK_CUT, 2)
+    program.cut(2, [(METRIC_SCALE, 0x2C)], program.cycle + CUT_DELAY)
     program.play_symbols(200, 60)
     program.idle(40)
     program.pause(HCLK_RESET_AND_WRITE, [(METRIC_SCALE, 52)], registers=RESET_VALUES)
@@ -1056,7 +1116,7 @@ def main():
         for segments in (2, 4):
             folder = os.path.join(args.out, "seg%d" % segments)
             os.makedirs(folder, exist_ok=True)
-            results = candidates(program, segments) if program.bursts else [run_model(program, segments)]
+            results = candidates(program, segments)
             symbols = results[0]
             items_before = len(program.items)
             result, epochs = outcomes(program, symbols)

@@ -14,9 +14,9 @@ STATUS_READS_FLOOR := 350
 
 .PHONY: check-status-reads check-status-reads-faults status-reads-old-check check-status-unit check-status-unit-faults
 
-# status_run: log, RTL files, smp_clk period in ns
+# status_run: log, RTL files, smp_clk period in ns, run (acquisition by default)
 define status_run
-$(SIM_RTL) $(2) $(STATUS_READS_BENCH) $(SIM_TOP) ppmr_rx_tb +test=acquisition $(STATUS_READS_CASES) +period_ns=$(3) \
+$(SIM_RTL) $(2) $(STATUS_READS_BENCH) $(SIM_TOP) ppmr_rx_tb +test=$(or $(4),acquisition) $(STATUS_READS_CASES) +period_ns=$(3) \
   > $(1) 2>&1
 endef
 
@@ -40,8 +40,9 @@ check-status-reads: $(POWER_ECO_SRC)/design.json
 	echo "STATUS_READS PASS: acquisition of $(STATUS_READS_LABEL) at $(STATUS_READS_PERIODS) ns, at least $(STATUS_READS_FLOOR) status reads judged"
 
 # Planted faults of the status crossing, each a patch of the patched RTL in
-# tests/status_reads/ with the bench message that it must give
-STATUS_READS_FAULTS := freq_word_lsb first_snapshot late_snapshot older_word lock_lag
+# tests/status_reads/ with the bench message that it must give, in the
+# acquisition run unless another is named
+STATUS_READS_FAULTS := freq_word_lsb first_snapshot late_snapshot older_word lock_lag no_hreset_zero fresh_copy drop_lag
 STATUS_READS_FAULT_DIR := $(STATUS_READS_DIR)/faults
 
 STATUS_READS_MESSAGE_freq_word_lsb := ns, snapshot taken from
@@ -54,6 +55,15 @@ STATUS_READS_MESSAGE_older_word := returns an older loop state than a read befor
 STATUS_READS_WHAT_older_word := a FREQ_WORD read after STATUS that returns the snapshot before
 STATUS_READS_MESSAGE_lock_lag := between FREQ_WORD reads
 STATUS_READS_WHAT_lock_lag := LOCK from the snapshot before the one of FREQ_WORD
+STATUS_READS_TEST_no_hreset_zero := hclk_reset
+STATUS_READS_MESSAGE_no_hreset_zero := in the first two data phases after hresetn rises
+STATUS_READS_WHAT_no_hreset_zero := a status register that hresetn does not clear
+STATUS_READS_TEST_fresh_copy := hclk_reset
+STATUS_READS_MESSAGE_fresh_copy := in the first two data phases after hresetn rises
+STATUS_READS_WHAT_fresh_copy := a one-stage status request synchronizer, whose copy comes one hclk cycle early
+STATUS_READS_TEST_drop_lag := dec_reset
+STATUS_READS_MESSAGE_drop_lag := DROP_COUNT read
+STATUS_READS_WHAT_drop_lag := DROP_COUNT one snapshot late
 
 # status_fault: fault name
 define status_fault
@@ -63,13 +73,13 @@ if ! patch -d $(STATUS_READS_FAULT_DIR)/$(1) -p1 --no-backup-if-mismatch < tests
   > $(STATUS_READS_FAULT_DIR)/$(1)/patch.log 2>&1; then \
   cat $(STATUS_READS_FAULT_DIR)/$(1)/patch.log; echo "FAULTS FAIL: tests/status_reads/$(1).patch does not apply"; status=1; \
 else for period in $(STATUS_READS_PERIODS); do \
-  log=$(STATUS_READS_FAULT_DIR)/$(1)/acquisition_$$period.log; \
-  $(call status_run,$$log,$(patsubst $(POWER_ECO_SRC)/rtl/%,$(STATUS_READS_FAULT_DIR)/$(1)/rtl/%,$(POWER_ECO_RTL_FILES)),$$period); \
+  log=$(STATUS_READS_FAULT_DIR)/$(1)/$(or $(STATUS_READS_TEST_$(1)),acquisition)_$$period.log; \
+  $(call status_run,$$log,$(patsubst $(POWER_ECO_SRC)/rtl/%,$(STATUS_READS_FAULT_DIR)/$(1)/rtl/%,$(POWER_ECO_RTL_FILES)),$$period,$(STATUS_READS_TEST_$(1))); \
   if grep -q -E '^BENCH FAIL$$' $$log && grep -F 'BENCH FAIL: ' $$log | grep -q -F '$(STATUS_READS_MESSAGE_$(1))'; then \
-    echo "FAULTS PASS: acquisition at $$period ns fails on $(STATUS_READS_WHAT_$(1)): $$(grep -F 'BENCH FAIL: ' $$log | grep -m 1 -F '$(STATUS_READS_MESSAGE_$(1))')"; \
+    echo "FAULTS PASS: $(or $(STATUS_READS_TEST_$(1)),acquisition) at $$period ns fails on $(STATUS_READS_WHAT_$(1)): $$(grep -F 'BENCH FAIL: ' $$log | grep -m 1 -F '$(STATUS_READS_MESSAGE_$(1))')"; \
   else \
     grep -m 3 -E 'BENCH FAIL|error' $$log; \
-    echo "FAULTS FAIL: acquisition at $$period ns did not fail on $(STATUS_READS_WHAT_$(1)) with '$(STATUS_READS_MESSAGE_$(1))'"; status=1; \
+    echo "FAULTS FAIL: $(or $(STATUS_READS_TEST_$(1)),acquisition) at $$period ns did not fail on $(STATUS_READS_WHAT_$(1)) with '$(STATUS_READS_MESSAGE_$(1))'"; status=1; \
   fi; \
 done; fi;
 endef
@@ -161,3 +171,77 @@ status-reads-old-check:
 	     { lines[NR % 32] = $$0 } END { if (!found) { print "no failure"; exit 1 } }' \
 	  > $(STATUS_READS_DIR)/old_check_10ns.log
 	@cat $(STATUS_READS_DIR)/old_check_10ns.log
+
+# Reset runs over clock phases: hclk_reset, smp_reset and dec_reset at 16
+# phases of hclk and of dec_clk against smp_clk, spread over one period of
+# each from the bench's own (1.7 and 3.1 ns), at both grades, on the RTL of
+# releases 1.4 to 2.1. RESET_PHASES_JOBS runs go at once, each on
+# RESET_PHASES_THREADS simulation threads. The simulator compiles on a second
+# core beside each run, so two runs at once keep to four cores.
+RESET_PHASES_DIR = $(STATUS_READS_DIR)/reset_phases
+RESET_PHASES_JOBS ?= 2
+RESET_PHASES_THREADS ?= 1
+RESET_PHASES_TESTS := hclk_reset smp_reset dec_reset
+RESET_PHASES_CLOCKS_hclk_reset := hclk
+RESET_PHASES_CLOCKS_smp_reset := hclk dec
+RESET_PHASES_CLOCKS_dec_reset := dec hclk
+RESET_PHASES_OFFSETS_hclk := 1.70 2.95 4.20 5.45 6.70 7.95 9.20 10.45 11.70 12.95 14.20 15.45 16.70 17.95 19.20 0.45
+RESET_PHASES_OFFSETS_dec := 3.100 3.933 4.767 5.600 6.433 7.267 8.100 8.933 9.767 10.600 11.433 12.266 13.100 0.600 1.433 2.267
+RESET_PHASES_RUNS := $(foreach test,$(RESET_PHASES_TESTS),$(foreach period,$(STATUS_READS_PERIODS),\
+  $(foreach clock,$(RESET_PHASES_CLOCKS_$(test)),$(foreach offset,$(RESET_PHASES_OFFSETS_$(clock)),\
+  $(test)-$(period)-$(clock)-$(offset)))))
+RESET_PHASES_BENCH = $(STATUS_READS_BENCH)
+RESET_PHASES_CASES = $(POWER_ECO_SRC)/tests/cases/
+
+.PHONY: check-reset-phases reset-phases-runs reset-phases-old-sweep
+
+# One run: test, period, clock and offset from the log's name
+$(RESET_PHASES_DIR)/%.log:
+	@mkdir -p $(@D)
+	@$(SIM_RTL) $(POWER_ECO_RTL_FILES) $(RESET_PHASES_BENCH) $(SIM_TOP) ppmr_rx_tb \
+	  +test=$(word 1,$(subst -, ,$*)) +cases=$(RESET_PHASES_CASES) +period_ns=$(word 2,$(subst -, ,$*)) \
+	  +$(word 3,$(subst -, ,$*))_offset_ns=$(word 4,$(subst -, ,$*)) > $@.run 2>&1; echo "exit $$?" >> $@.run; mv $@.run $@
+
+reset-phases-runs: $(addprefix $(RESET_PHASES_DIR)/,$(addsuffix .log,$(RESET_PHASES_RUNS)))
+
+check-reset-phases: $(POWER_ECO_SRC)/design.json
+	@rm -rf $(RESET_PHASES_DIR)
+	@$(MAKE) --no-print-directory -j $(RESET_PHASES_JOBS) reset-phases-runs SIM_THREADS=$(RESET_PHASES_THREADS)
+	@status=0; \
+	for run in $(RESET_PHASES_RUNS); do \
+	  set -- $$(echo $$run | tr '-' ' '); log=$(RESET_PHASES_DIR)/$$run.log; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
+	  code=$$(sed -n 's/^exit //p' $$log); \
+	  line="$$1 at $$2 ns, $$3 offset $$4 ns: $${verdict:-no verdict}, exit $$code"; \
+	  if [ "$$code" != 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL:' $$log; then \
+	    echo "$$line: $$(grep -m 1 -E 'BENCH FAIL:|error' $$log)"; status=1; \
+	  else \
+	    echo "$$line, $$(sed -n 's/^run [a-z_]*: \([0-9]*\) status reads judged$$/\1/p' $$log) status reads judged"; \
+	  fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "RESET_PHASES FAIL: reset runs of $(STATUS_READS_LABEL) over clock phases"; exit 1; fi; \
+	echo "RESET_PHASES PASS: $(words $(RESET_PHASES_RUNS)) reset runs of $(STATUS_READS_LABEL) at $(STATUS_READS_PERIODS) ns over 16 phases of hclk and dec_clk"
+
+# A record, not a check: the same sweep on the bench and cases of release 2.1
+# (commit ccac3da), before the model allowed a cut set. That bench starts
+# hclk and dec_clk at fixed offsets, which the sed turns into the sweep's
+# plusargs; nothing else of it changes.
+RESET_PHASES_OLD_COMMIT := ccac3da9ddf1fdef9015d4d87fa6a5ea38c811ee
+RESET_PHASES_OLD_SRC = $(STATUS_READS_DIR)/reset_phases_old_src
+RESET_PHASES_OLD_HEADER := \# make reset-phases-old-sweep: make check-reset-phases on the bench and cases of commit \
+  $(RESET_PHASES_OLD_COMMIT) with its drop-clear patch, hclk and dec_clk offsets from plusargs
+
+reset-phases-old-sweep: $(POWER_ECO_SRC)/design.json
+	rm -rf $(RESET_PHASES_OLD_SRC)
+	mkdir -p $(RESET_PHASES_OLD_SRC)
+	git archive $(RESET_PHASES_OLD_COMMIT) design.json model tb tests/cases eco/drop_clear_bench.patch | tar -x -C $(RESET_PHASES_OLD_SRC)
+	patch -d $(RESET_PHASES_OLD_SRC) -p1 --no-backup-if-mismatch < $(RESET_PHASES_OLD_SRC)/eco/drop_clear_bench.patch > /dev/null
+	sed -i -e 's/^    #1\.7;$$/    begin real offset = 1.7; if ($$value$$plusargs("hclk_offset_ns=%f", offset)) begin end #(offset); end/' \
+	  -e 's/^    #3\.1;$$/    begin real offset = 3.1; if ($$value$$plusargs("dec_offset_ns=%f", offset)) begin end #(offset); end/' \
+	  $(RESET_PHASES_OLD_SRC)/tb/ppmr_rx_tb.sv
+	test $$(grep -c '_offset_ns=%f' $(RESET_PHASES_OLD_SRC)/tb/ppmr_rx_tb.sv) -eq 2
+	{ echo "$(RESET_PHASES_OLD_HEADER)"; \
+	  $(MAKE) --no-print-directory check-reset-phases RESET_PHASES_DIR=$(STATUS_READS_DIR)/reset_phases_old \
+	    RESET_PHASES_BENCH=$(RESET_PHASES_OLD_SRC)/tb/ppmr_rx_tb.sv RESET_PHASES_CASES=$(RESET_PHASES_OLD_SRC)/tests/cases/ \
+	    | grep -v '^make'; } > $(STATUS_READS_DIR)/reset_phases_before.log || true
+	@grep -v 'BENCH PASS' $(STATUS_READS_DIR)/reset_phases_before.log
