@@ -289,8 +289,15 @@ acknowledged.
   and again whenever the smp domain leaves reset, with the current values and
   the load-frequency flag. A pending clear flag rides along with the set
   that is sent. The held set is reset by hresetn, so a set in transit when
-  hresetn falls can be captured with some fields already at their reset
-  values. The default set that follows the release then overwrites every
+  hresetn falls can be captured with any mix of written fields and fields
+  already at their reset values, every field reset included, and with its
+  load-frequency flag as written or 0. The smp side can capture such a set
+  only if an smp_clk rising edge took its request before hresetn cleared
+  it. The request rises on the hclk rising edge one cycle after the data
+  phase of the write (with no set in transit), so if no smp_clk rising edge
+  comes between 0.5 ns before that hclk edge and 0.5 ns after hresetn
+  falls, the set is never captured, and the smp side keeps the set it held
+  before the write. The default set that follows the release then overwrites every
   field and restarts the loop, about 10 cycles later. The clear flag alone has
   no reset, so it is captured whole or not at all (1.2).
 - The smp side applies a set as soon as it captures it. METRIC_SCALE is taken

@@ -322,26 +322,38 @@ def candidates(program, segments):
     prefixes, never an earlier one than the event before it. A cut set is
     either never captured, or one of its mixes is captured in its window and
     held after it, like a burst of one write.
+
+    Returns the outcomes and, for each, a mask with bit c set when it can
+    also come from a run in which cut c is never captured. The bench keeps
+    only those outcomes when no smp_clk edge can have taken the cut's request.
     """
     results = {}
+    uncut = defaultdict(int)
     for mixes in itertools.product(*([None] + mixes for _, _, mixes in program.cuts)):
         bursts = list(program.bursts)
         events = defaultdict(list, {cycle: list(items) for cycle, items in program.events.items()})
-        for (at, before, _), mix in zip(program.cuts, mixes):
-            if mix is not None:
+        mask = 0
+        for number, ((at, before, _), mix) in enumerate(zip(program.cuts, mixes)):
+            if mix is None:
+                mask |= 1 << number
+            else:
                 bursts.append((at, [before, mix], CUT_LINES))
                 events[at + CUT_LINES].append(("config", mix, False))
         if bursts:
-            window_candidates(program, segments, bursts, events, results)
+            keys = window_candidates(program, segments, bursts, events, results)
         else:
             symbols = run_model(program, segments)
-            results.setdefault(tuple((s.record, s.freq, s.lock, s.e) for s in symbols), symbols)
-    return list(results.values())
+            keys = [tuple((s.record, s.freq, s.lock, s.e) for s in symbols)]
+            results.setdefault(keys[0], symbols)
+        for key in keys:
+            uncut[key] |= mask
+    return list(results.values()), [uncut[key] for key in results]
 
 
 def window_candidates(program, segments, bursts, events, results):
     """Adds the outcomes of each choice of prefix per decision and loop update
-    in the windows of bursts, given as (cycle, prefixes, lines), to results."""
+    in the windows of bursts, given as (cycle, prefixes, lines), to results,
+    and returns the keys of all the outcomes found."""
     base = Receiver(segments, program.initial).run(program.lines, events, restart_wins(program))
     first = min(at for at, _, _ in bursts)
     start = Receiver(segments, program.initial)
@@ -357,6 +369,7 @@ def window_candidates(program, segments, bursts, events, results):
         options = list(itertools.combinations_with_replacement(range(len(prefixes)), len(window)))
         windows.append((prefixes, window, options))
 
+    keys = []
     for combination in itertools.product(*(options for _, _, options in windows)):
         table = {}
         for (prefixes, window, _), states in zip(windows, combination):
@@ -371,6 +384,8 @@ def window_candidates(program, segments, bursts, events, results):
         key = tuple((s.record, s.freq, s.lock, s.e) for s in symbols)
         if key not in results:
             results[key] = symbols
+        keys.append(key)
+    return keys
 
 
 def index_after(symbols, cycle):
@@ -765,7 +780,8 @@ def run_hclk_reset(stream):
     first falls just after a METRIC_SCALE write has raised its request, and
     stays low for 60 symbols. Until the default set comes after the release,
     smp keeps the programmed set or holds the cut set with any of its fields
-    at their reset values. STATUS and FREQ_WORD are read in the first two
+    at their reset values, and only the programmed set when no smp_clk edge
+    can have taken the request. STATUS and FREQ_WORD are read in the first two
     data phases after that release, and a second hresetn pulse in the same
     pause carries the DR-8 write.
     """
@@ -1012,9 +1028,10 @@ def write_config(path, name, program):
             out.write("%08x\n" % word)
 
 
-def write_expected(path, name, program, results, outcomes, epochs):
+def write_expected(path, name, program, results, uncut, outcomes, epochs):
     """Distinct entries, then per candidate its entry numbers after the common part,
-    then per candidate the first entry and count of its loop states, then the states."""
+    then per candidate its mask of cuts never captured, the first entry and count
+    of its loop states, then the states."""
     pool = {}
     tables = []
     traces = []
@@ -1044,8 +1061,8 @@ def write_expected(path, name, program, results, outcomes, epochs):
             if trace not in firsts:
                 firsts[trace] = size
                 size += len(trace)
-        for trace in traces:
-            out.write("%016x\n" % ((firsts[tuple(trace)] << 32) | len(trace)))
+        for trace, mask in zip(traces, uncut):
+            out.write("%016x\n" % ((mask << 64) | (firsts[tuple(trace)] << 32) | len(trace)))
         for trace in firsts:
             for earliest, latest, freq, lock in trace:
                 out.write("%018x\n" % (((earliest & 0xFFFFFF) << 48) | ((latest & 0xFFFFFF) << 24)
@@ -1116,11 +1133,11 @@ def main():
         for segments in (2, 4):
             folder = os.path.join(args.out, "seg%d" % segments)
             os.makedirs(folder, exist_ok=True)
-            results = candidates(program, segments)
+            results, uncut = candidates(program, segments)
             symbols = results[0]
             items_before = len(program.items)
             result, epochs = outcomes(program, symbols)
-            sizes = write_expected(os.path.join(folder, name + ".exp"), name, program, results, result, epochs)
+            sizes = write_expected(os.path.join(folder, name + ".exp"), name, program, results, uncut, result, epochs)
             if segments == 2:
                 del program.items[items_before:]
             print("%-13s SEGMENTS %d: %d symbols, %d candidates, %d entries, %d loop traces, %d cycles"

@@ -42,7 +42,8 @@ check-status-reads: $(POWER_ECO_SRC)/design.json
 # Planted faults of the status crossing, each a patch of the patched RTL in
 # tests/status_reads/ with the bench message that it must give, in the
 # acquisition run unless another is named
-STATUS_READS_FAULTS := freq_word_lsb first_snapshot late_snapshot older_word lock_lag no_hreset_zero fresh_copy drop_lag
+STATUS_READS_FAULTS := freq_word_lsb first_snapshot late_snapshot older_word lock_lag no_hreset_zero fresh_copy drop_lag \
+  request_hold
 STATUS_READS_FAULT_DIR := $(STATUS_READS_DIR)/faults
 
 STATUS_READS_MESSAGE_freq_word_lsb := ns, snapshot taken from
@@ -64,6 +65,9 @@ STATUS_READS_WHAT_fresh_copy := a one-stage status request synchronizer, whose c
 STATUS_READS_TEST_drop_lag := dec_reset
 STATUS_READS_MESSAGE_drop_lag := DROP_COUNT read
 STATUS_READS_WHAT_drop_lag := DROP_COUNT one snapshot late
+STATUS_READS_TEST_request_hold := hclk_reset
+STATUS_READS_MESSAGE_request_hold := matches only outcomes that capture the cut set
+STATUS_READS_WHAT_request_hold := a configuration request that hresetn does not clear
 
 # status_fault: fault name
 define status_fault
