@@ -25,7 +25,7 @@ FLOW_DEPS := flow/settings.tcl flow/load.tcl flow/extraction.tcl flow/fill.tcl f
 .PHONY: all syn units floorplan pdn scan_swap place cts groute route finish eco gds picture modes congestion check-plan ci-place early signoff clean-pnr
 .DELETE_ON_ERROR:
 
-all: gds picture eco-insertion-gds r20-gds
+all: gds picture eco-insertion-gds r20-gds r22-gds
 
 # run-time copies of the SRAM views
 # The LEF gets a gate area on each input so that antenna repair protects
@@ -168,7 +168,7 @@ ci-place: $(PNR_DIR)/4_place.odb
 early: $(PNR_DIR)/4_place.odb
 	signoff run signoff/ppmr_rx.toml --early $(PNR_DIR)/4_place.def
 
-# The whole sign-off: release 1.5 and release 2.1 at both grades, each with
+# The whole sign-off: release 1.5 and release 2.2 at both grades, each with
 # the project's own checks of what sign-off does not measure, the read
 # capture check on each release's RTL with its mutant, and the status reads
 # at both grades with their planted faults. Every one runs, and the
@@ -178,20 +178,22 @@ signoff:
 	status=0; \
 	$(MAKE) release-1-4-tables || status=1; \
 	$(MAKE) signoff-eco-insertion || status=1; \
-	$(MAKE) signoff-r20 || status=1; \
+	$(MAKE) signoff-r22 || status=1; \
 	$(MAKE) check-capture || status=1; \
 	$(MAKE) check-capture-mutant || status=1; \
 	$(MAKE) check-status-reads || status=1; \
 	$(MAKE) check-status-reads-faults || status=1; \
 	$(MAKE) check-status-unit || status=1; \
 	$(MAKE) check-status-unit-faults || status=1; \
+	$(MAKE) check-reset-phases || status=1; \
 	exit $$status
 
-# Releases 1.1 to 1.4, superseded by release 1.5, signed off again with
-# their own checks.
+# Releases 1.1 to 1.4, superseded by release 1.5, and release 2.1,
+# superseded by release 2.2, signed off again with their own checks.
 .PHONY: signoff-superseded
 signoff-superseded: $(PNR_DIR)/8_eco.gds
 	status=0; \
+	$(MAKE) signoff-r20 || status=1; \
 	signoff run signoff/ppmr_rx.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-netlist NETLIST=$(PNR_DIR)/8_eco.v || status=1; \
 	$(MAKE) check-clocks CLOCK_CHECKPOINT=$(PNR_DIR)/8_eco.odb || status=1; \
@@ -232,6 +234,9 @@ include tests/eco_faults.mk
 # status reads of the RTL of releases 1.4 to 2.1 at both grades, on the
 # top-level and a unit bench, with planted faults
 include tests/status_reads.mk
+# release 2.2, the metal fill by the kit's rules
+include flow/release_2_2.mk
+include tests/fill_rules.mk
 # proof that the FIFO write pointer's reset changes no port
 include tools/fifo_reset.mk
 
@@ -273,7 +278,10 @@ ci:
 	$(MAKE) check-status-reads-faults STATUS_READS_DIR=$(CI_DIR)/status_reads
 	$(MAKE) check-status-unit STATUS_READS_DIR=$(CI_DIR)/status_reads
 	$(MAKE) check-status-unit-faults STATUS_READS_DIR=$(CI_DIR)/status_reads
+	$(MAKE) check-reset-phases STATUS_READS_DIR=$(CI_DIR)/status_reads
 	$(MAKE) check-density-faults INSERTION_DENSITY=$(CI_DIR)/density
+	$(MAKE) check-fill-rules-faults FILL_RULES_DIR=$(CI_DIR)/fill_rules
+	$(MAKE) check-metal-only-faults METAL_ONLY_DIR=$(CI_DIR)/metal_only
 	$(MAKE) r20-ci-place
 	$(MAKE) r20-equiv
 	signoff run signoff/ppmr_rx_100mhz.toml --early $(R20_PNR)/4_place.def --out $(CI_DIR)/early -j $(THREADS)

@@ -36,7 +36,10 @@ layout, its flow changes and its record were read the same way once the
 layout existed (GR-9 to GR-12). Release 2.1's status-read rule, the model's
 windows and the bench's check were read against ``ppmr_regs`` and the
 tracker by a reader who had no part in them, with directed simulations of
-each case (ST-1 to ST-14).
+each case (ST-1 to ST-14). Release 2.2's fill plan, its scripts and its
+first layouts were read against the requirements, :doc:`plan`, rows IN,
+GR and ST-13 and sign-off's notes on its decks by a reader who had no part
+in them, with the fill measured in the layouts (FL-1 to FL-16).
 
 .. list-table::
    :header-rows: 1
@@ -1070,3 +1073,125 @@ each case (ST-1 to ST-14).
      - note
      - Each sentence is corrected.
      - none needed
+   * - FL-1
+     - The clock class took only nets marked as clock in the database. The
+       outputs of the clock controllers' gates and of the hclk mux, which
+       drive every clock root, are marked as signal nets, so fill lay
+       0.43 um from the hclk mux output's met3 wire, and the ECO's own
+       clearance check used the same test.
+     - major
+     - The clock class is the clock network found on the timing graph,
+       from each clock source to the register and SRAM clock pins (654
+       nets, the 7 missing ones included), and every class's keep-outs are
+       checked on the final GDS.
+     - ``flow/check_fill_keepouts.py`` in ``make signoff``, and its
+       planted keep-out (``make check-fill-keepouts-faults``)
+   * - FL-2
+     - The timing class kept one path per endpoint, so 4,169 nets with a
+       pin under 1.5 ns of slack were in no class.
+     - major
+     - The class takes every net whose driver has less slack than the
+       limit, since every path through the net passes its driver (1.2 ns,
+       about 1,800 nets).
+     - ``make check-datapath`` at both grades against release 2.1's
+       figures (FL-6)
+   * - FL-3
+     - The clearances cost windows that the densest fill brings into
+       range, and the window report could not tell a window lost to a
+       clearance from one the engine missed.
+     - major
+     - Listed as a miss of target 1 with its figures: the report gives
+       each window's fillable area, the part the keep-outs take and the
+       densest figure. The clearances were relaxed as far as the timing
+       targets allowed over four layouts (runs/23).
+     - ``make r22-density``, which fails on these windows
+   * - FL-4
+     - The plan said the kit's density check had windows; the kit's
+       KLayout density deck bounds each metal from above over the whole
+       die, and only its Magic density script takes windows.
+     - major
+     - The plan names each and says that our report judges the windows.
+     - none needed
+   * - FL-5
+     - "Cannot reach" was judged against the kit's fill generator, whose
+       squares and distances are settings, not DRC rules; filling the
+       whole fillable area would bring most listed windows, and every met5
+       window, over the minimum.
+     - major
+     - The plan defines the term against the kit's squares and says why;
+       each listed window carries both its densest-fill and its
+       whole-area figure.
+     - ``make r22-density`` (the window list)
+   * - FL-6
+     - The targets on our extraction (setup within 50 ps and hold within
+       10 ps of release 2.1) had no check.
+     - major
+     - ``flow/datapath_reference.py`` compares every mode and corner at
+       both grades with release 2.1's tables (tests/datapath/).
+     - ``make signoff``, and ``make check-datapath-reference-faults``
+       (setup raised by 1 ns fails in all six modes and corners); the
+       layout with clocks 1 um clear failed it on hold
+   * - FL-7
+     - The plan's table left out the fast corner, where the first layout
+       lost 12 and 20 ps of hold, and the hclk growth bound is judged only
+       in func at the slow corner.
+     - minor
+     - The table gives both corners, and the hold bound of FL-6 covers
+       every mode and corner.
+     - as FL-6
+   * - FL-8
+     - Only the clock clearance on the adjacent layers was checked, and a
+       wrong keep-out file would pass every check.
+     - minor
+     - Every class's keep-outs are checked against the final GDS. The
+       keep-out file itself comes from the class lists, which the stage
+       logs by class and count.
+     - as FL-1
+   * - FL-9
+     - "Their load cannot rise over release 2.1's" was not shown.
+     - minor
+     - Replaced by the measured figures, class by class (runs/23).
+     - none needed
+   * - FL-10
+     - The metal-only check compares DEF text only, does not see the
+       database that the timing reads, and does not check what FILLS
+       holds.
+     - minor
+     - FILLS must hold squares on met1 to met5 only. The database and the
+       DEF are written in one session; sign-off holds the GDS to the DEF.
+     - ``make check-metal-only-faults`` (10 cases)
+   * - FL-11
+     - The flow runs with 8 threads.
+     - note
+     - The project runs its stages at 8 threads, and the two sign-off runs
+       of release 2.2 side by side at 4 each.
+     - none needed
+   * - FL-12
+     - Without a checkpoint, the release 2.2 clock target checks release
+       2.1's database.
+     - note
+     - ``signoff-r22`` names the checkpoint; kept as a trap in the note.
+     - none needed
+   * - FL-13
+     - Windows start on the 70 um grid from the origin, so the top row is
+       640 um tall and no window sits flush with the north or east edge.
+     - note
+     - As the kit's density script steps them; stated in runs/23.
+     - none needed
+   * - FL-14
+     - The port class held the scan_en and test_mode fanouts.
+     - note
+     - The port class now keeps the kit's distances.
+     - none needed
+   * - FL-15
+     - A via's keep-out is its whole outline on both metals.
+     - note
+     - Conservative; kept.
+     - none needed
+   * - FL-16
+     - No test shows that the fill's tiles agree along their edges.
+     - note
+     - The reader found no overlap or spacing fault within 4 um of every
+       tile line in two layouts; ``make check-fill-rules`` checks the
+       whole GDS, tile lines included.
+     - ``make check-fill-rules``

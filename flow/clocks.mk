@@ -1,7 +1,7 @@
 # Clock insertion, skew and SRAM read-capture order on a routed checkpoint
 
 CLOCK_TARGETS ?= specification
-CLOCK_PNR_DIR ?= $(if $(filter release_2_0,$(CLOCK_TARGETS)),build/r20/pnr,$(PNR_DIR))
+CLOCK_PNR_DIR ?= $(if $(filter release_2_0 release_2_2,$(CLOCK_TARGETS)),build/r20/pnr,$(PNR_DIR))
 CLOCK_CHECKPOINT ?= $(CLOCK_PNR_DIR)/8_eco.odb
 CLOCK_DIR ?= build/clk
 CLOCK_REPORTS ?= $(CLOCK_DIR)/reports
@@ -150,8 +150,25 @@ CLOCK_TARGET_ENV = FLOW_GRADE=$(CLOCK_GRADE) PNR_DIR=$(CLOCK_PNR_DIR) \
   INSERTION_MODES="func capture" \
   ORDER_MARGIN_NS=0.05 ORDER_MARGIN_CORNERS="slow fast" \
   SRAM_GATED=1
+# Release 2.2, the fill laid again: release 2.0's targets, with hclk no more
+# than 5 ps later than release 2.1's 2.043 ns on our extraction and 1.992 ns
+# on sign-off's (runs/22).
+else ifeq ($(CLOCK_TARGETS),release_2_2)
+CHECK_CLOCK_CORNERS = $(filter-out typical,$(CLOCK_CORNERS)) typical
+CLOCK_GRADE ?= flow/grade_100mhz.tcl
+RELEASE_2_2_INSERTION_NS = $(if $(SPEF_DIR),3.40,3.45)
+
+CLOCK_TARGET_ENV = FLOW_GRADE=$(CLOCK_GRADE) PNR_DIR=$(CLOCK_PNR_DIR) \
+  CLOCK_TRANSITION_NS=0.50 CLOCK_TRANSITION_CORNERS=slow \
+  SRAM_TRANSITION_NS=0.150 SRAM_TRANSITION_CORNERS=typical \
+  DEC_INSERTION_NS=$(RELEASE_2_2_INSERTION_NS) DEC_INSERTION_CORNERS=slow \
+  SMP_INSERTION_NS=$(RELEASE_2_2_INSERTION_NS) SMP_INSERTION_CORNERS=slow \
+  INSERTION_MODES="func capture" \
+  INSERTION_REFERENCE="func slow hclk $(if $(SPEF_DIR),1.992,2.043)" INSERTION_GROWTH_NS=0.005 \
+  ORDER_MARGIN_NS=0.05 ORDER_MARGIN_CORNERS="slow fast" \
+  SRAM_GATED=1
 else ifneq ($(CLOCK_TARGETS),specification)
-CLOCK_TARGET_ERROR = no clock target set $(CLOCK_TARGETS) (specification, release_1_3, release_1_4, release_1_5 or release_2_0)
+CLOCK_TARGET_ERROR = no clock target set $(CLOCK_TARGETS) (specification, release_1_3, release_1_4, release_1_5, release_2_0 or release_2_2)
 endif
 
 # Every stage sources the file that FLOW_GRADE names, and only release 2.0's
