@@ -35,17 +35,22 @@ def main():
     for name, pair in FILL.items():
         index = layout.find_layer(db.LayerInfo(*pair))
         fill = db.Region() if index is None else db.Region(top.begin_shapes_rec(index))
-        fill.merged_semantics = False
         total += fill.count()
+        # One boolean a layer: a square and a keep-out that only touch share
+        # no area. The classes are named only when the layer fails.
+        keep = db.Region([box for listed in boxes[name].values() for box in listed])
+        inside = fill & keep
+        print(f"fill keep-outs: {name}: {fill.count()} fill shapes, {keep.count()} keep-outs, "
+              f"{inside.area() * layout.dbu ** 2:.3f} um2 of fill inside")
+        if inside.is_empty():
+            continue
+        failures += 1
         for label, listed in sorted(boxes[name].items()):
-            # overlapping, not touching: a square may end on a keep-out's edge
-            inside = fill.overlapping(db.Region(listed).merged())
-            count = inside.count()
-            print(f"fill keep-outs: {name} {label}: {len(listed)} keep-outs, {count} fill shapes inside")
-            if count:
-                first = next(iter(inside.each())).bbox()
-                print(f"fill keep-outs: FAIL, {name} {label} first at ({first.left * layout.dbu:.3f}, {first.bottom * layout.dbu:.3f})")
-                failures += 1
+            hit = fill & db.Region(listed)
+            if not hit.is_empty():
+                first = hit.bbox()
+                print(f"fill keep-outs: FAIL, {name} {label}, {hit.area() * layout.dbu ** 2:.3f} um2 inside, "
+                      f"first near ({first.left * layout.dbu:.3f}, {first.bottom * layout.dbu:.3f})")
     if total == 0:
         print("fill keep-outs: FAIL, no fill in the GDS")
         failures += 1
