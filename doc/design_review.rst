@@ -1049,7 +1049,9 @@ in them, with the fill measured in the layouts (FL-1 to FL-16).
        DROP_COUNT reads keep their range checks, which catch the late count
        in drop_clear at 12.5 ns and smp_reset at 10 ns.
      - ``make check-status-reads``; an acquisition case with its loop checks
-       removed judged 2 reads and failed the target (runs/22)
+       removed judged 2 reads and failed the target (runs/22); since release
+       2.2 judged DROP_COUNT bursts in dec_reset catch the late count
+       (``make check-status-reads-faults``, fault ``drop_lag``)
    * - ST-13
      - The bench's window admitted a state that starts less than one
        smp_clk period before its late end; the resend span was 20 lines
@@ -1062,9 +1064,12 @@ in them, with the fill measured in the layouts (FL-1 to FL-16).
      - The window counts discrete smp edges, the span is derived from the
        periods, the model asserts that no loop state starts or ends on a
        held line, and the targets run the RTL of releases 1.4 to 2.1. The
-       hclk_reset phase dependence is older than release 2.1 and is not
-       changed.
-     - ``make check-status-reads``; the hclk phase case only in the review
+       hclk_reset phase dependence is older than release 2.1; release 2.2
+       states which cut sets can be captured, and the model and bench
+       accept exactly those.
+     - ``make check-status-reads``; ``make check-reset-phases`` (16 phases
+       of hclk and dec_clk, both grades), whose failures before the change
+       are kept in tests/status_reads/reset_phases_before.log
    * - ST-14
      - Wording: "at most two words" fails for symbols without guard slots
        or across a restart, the synchronizer latency leaves out

@@ -214,3 +214,13 @@ check-datapath-reference-faults:
 r22-picture: doc/images/ppmr_rx_r22_density.png
 doc/images/ppmr_rx_r22_density.png: $(R22_DENSITY)/release_2_2.json $(R22_DENSITY)/densest.json flow/fill_map.py
 	python3 flow/fill_map.py $(R22_DENSITY)/release_2_2.json $(R22_DENSITY)/densest.json $@
+
+# The switching power that release 2.2's fill adds at each grade, estimated
+# from sign-off's power per driver and our extraction with the fill as
+# ground against the fill removed
+.PHONY: r22-fill-power
+r22-fill-power:
+	python3 flow/fill_power.py $(R22_SIGNOFF)/power/instances.tsv $(R22_CHECKS)/datapath/parasitics/func_slow_fill_removed.spef \
+	  $(R22_CHECKS)/datapath/parasitics/func_slow_fill_grounded.spef --label "release 2.2, 100 MHz" | tee $(R22_CHECKS)/fill_power.txt
+	python3 flow/fill_power.py $(R22_SIGNOFF_80)/power/instances.tsv $(R22_CHECKS)/datapath_80mhz/parasitics/func_slow_fill_removed.spef \
+	  $(R22_CHECKS)/datapath_80mhz/parasitics/func_slow_fill_grounded.spef --label "release 2.2, 80 MHz" | tee -a $(R22_CHECKS)/fill_power.txt

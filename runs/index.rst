@@ -234,3 +234,15 @@ Overflow is global routing's, DRC the router's markers and the kit deck's.
      - 0
      - release 2.0's layout byte for byte; 100 MHz PASS with the bench,
        netlists, mutants and coverage at 10 ns
+   * - 23 release 2.2, metal fill by the kit's rules
+     - a7c60c1
+     - sign-off of releases 1.5 and 2.2 (both grades), fill ECO on release
+       2.1's database
+     - +0.490 (sign-off, 100 MHz, capture); +0.253 with the fill (ours)
+     - 0
+     - +0.112
+     - 23 tracks (global route, release 2.0)
+     - 0
+     - 7,953,165 fill squares by the kit's rules; windows under the minimum
+       478, 363, 476, 451, 490 (met1 to met5), 2,077 beyond any kit fill;
+       100 MHz PASS, 80 MHz PASS
