@@ -21,6 +21,9 @@ proc item {verdict what figure {detail ""}} {
 proc finish {} {
     set verdict [expr {$::failures ? "FAIL" : "PASS"}]
     set last "datapath $::mode $::corner: $verdict ([llength $::lines] lines, $::failures failed) on $::checkpoint with $::sdc"
+    if {[info exists ::coupling_bound] && $::coupling_bound} {
+        append last ", couplings at ${::late_factor}x late and ${::early_factor}x early"
+    }
     puts $last
     if {[info exists ::env(REPORT)]} {
         file mkdir [file dirname $::env(REPORT)]
@@ -34,6 +37,16 @@ proc stop {reason} {
     item FAIL session - $reason
     finish
 }
+
+# Crosstalk bound. With COUPLING_BOUND=1 late paths take every coupling to
+# another signal net at twice its value and early paths at none; couplings
+# to the fill and the supplies are grounded by the extraction in any case.
+set coupling_bound [expr {[info exists ::env(COUPLING_BOUND)] ? $::env(COUPLING_BOUND) : 0}]
+if {$coupling_bound ni {0 1}} {
+    stop "COUPLING_BOUND is $coupling_bound, not 0 or 1"
+}
+set late_factor 2
+set early_factor 0
 
 # views of the corner
 switch $corner {
@@ -97,15 +110,24 @@ foreach fill $fills {
     odb::dbSBox_create $fill_wire [$fill getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
     odb::dbFill_destroy $fill
 }
+# The extraction grounds at their nominal value the couplings under its
+# threshold (0.1 fF by default), which the factors then miss. On release
+# 2.2 at the slow corner that was 6.5 of 79.7 pF of coupling; a threshold
+# of 0 keeps it all for a SPEF 1.6 times as large in the same run time.
+set extraction_options {}
+if {$coupling_bound} {
+    set coupling_threshold [expr {[info exists ::env(COUPLING_THRESHOLD)] ? $::env(COUPLING_THRESHOLD) : 0}]
+    lappend extraction_options -coupling_threshold $coupling_threshold
+}
 set late_spef $scratch/parasitics/${mode}_${corner}_fill_grounded.spef
 source flow/extraction.tcl
-extract_parasitics -ext_model_file $rules
+extract_parasitics -ext_model_file $rules {*}$extraction_options
 write_spef $late_spef
 
 odb::dbSWire_destroy $fill_wire
 set early_spef $scratch/parasitics/${mode}_${corner}_fill_removed.spef
 source flow/extraction.tcl
-extract_parasitics -ext_model_file $rules
+extract_parasitics -ext_model_file $rules {*}$extraction_options
 write_spef $early_spef
 
 # total capacitance of a SPEF's nets, in pF
@@ -127,6 +149,87 @@ set early_total [spef_total $early_spef]
 item [expr {$fill_count == 0 || $late_total > $early_total ? "INFO" : "FAIL"}] fill_shapes $fill_count \
     [format "grounded for late paths (%.1f pF on all nets), removed for early paths (%.1f pF)" $late_total $early_total]
 
+# Ground and coupling capacitance of each net of a SPEF, in pF, by net
+# name, with the count of coupling entries
+proc spef_couplings {spef} {
+    set handle [open $spef]
+    set text [read $handle]
+    close $handle
+    set chunks [split [string map [list "\n*D_NET " \x01] $text] \x01]
+    set names {}
+    foreach line [split [lindex $chunks 0] "\n"] {
+        if {[scan $line {*%d %s} index name] == 2} {
+            dict set names *$index $name
+        }
+    }
+    set nets {}
+    set entries 0
+    foreach chunk [lrange $chunks 1 end] {
+        set name [lindex [split $chunk " "] 0]
+        set start [string first "\n*CAP\n" $chunk]
+        set end [string first "\n*RES\n" $chunk $start]
+        if {$end < 0} {
+            set end [string first "\n*END" $chunk $start]
+        }
+        if {$start < 0 || $end < 0} {
+            stop "$spef: net $name has no capacitance section"
+        }
+        set ground 0.0
+        set coupling 0.0
+        foreach line [split [string range $chunk [expr {$start + 6}] $end] "\n"] {
+            set fields [split [string trim $line] " "]
+            switch [llength $fields] {
+                3 {
+                    set ground [expr {$ground + [lindex $fields 2]}]
+                }
+                4 {
+                    set coupling [expr {$coupling + [lindex $fields 3]}]
+                    incr entries
+                }
+            }
+        }
+        if {[dict exists $names $name]} {
+            set name [dict get $names $name]
+        }
+        dict set nets [string map {\\ {}} $name] [list $ground $coupling]
+    }
+    return [list $nets $entries]
+}
+
+if {$coupling_bound} {
+    item INFO coupling_bound "${late_factor}/${early_factor}" \
+        "couplings to signal nets at ${late_factor}x on late paths and ${early_factor}x on early paths, extracted down to $coupling_threshold fF"
+    set supplies {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            lappend supplies [$net getName]
+        }
+    }
+    set probe ""
+    foreach {side spef} [list late $late_spef early $early_spef] {
+        lassign [spef_couplings $spef] nets($side) entries
+        set supply_nets {}
+        foreach supply $supplies {
+            if {[dict exists $nets($side) $supply]} {
+                lappend supply_nets $supply
+            }
+        }
+        set coupling 0.0
+        dict for {name figures} $nets($side) {
+            set coupling [expr {$coupling + [lindex $figures 1]}]
+            if {$side eq "late" && ($probe eq "" || [lindex $figures 1] > [lindex [dict get $nets(late) $probe] 1])} {
+                set probe $name
+            }
+        }
+        item [expr {$entries > 0 && $supply_nets eq {} ? "PASS" : "FAIL"}] ${side}_couplings $entries \
+            [format "%.1f pF of coupling in %s%s" $coupling [file tail $spef] \
+                [expr {$supply_nets eq {} ? "" : ", supply nets with parasitics of their own: $supply_nets"}]]
+    }
+    if {$probe eq "" || ![dict exists $nets(early) $probe]} {
+        stop "no net in both SPEFs to see the coupling factors on"
+    }
+}
+
 # constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -134,8 +237,41 @@ set_propagated_clock [all_clocks]
 if {[llength [all_clocks]] == 0} {
     stop "no clock in $sdc"
 }
-read_spef -max $late_spef
-read_spef -min $early_spef
+if {$coupling_bound} {
+    read_spef -max -coupling_reduction_factor $late_factor $late_spef
+    read_spef -min -coupling_reduction_factor $early_factor $early_spef
+
+    # The timer must show the factors on the net with the most coupling:
+    # its late wire capacitance rises above the SPEF's total and its early
+    # one falls below, to the ground part plus the scaled coupling.
+    lassign [dict get $nets(late) $probe] late_ground late_coupling
+    lassign [dict get $nets(early) $probe] early_ground early_coupling
+    set late_expected [expr {$late_ground + $late_factor * $late_coupling}]
+    set early_expected [expr {$early_ground + $early_factor * $early_coupling}]
+    set probe_net [get_nets -quiet $probe]
+    if {[llength $probe_net] != 1} {
+        stop "net $probe of the SPEFs not found by the timer"
+    }
+    sta::with_output_to_variable text {
+        report_net -digits 6 $probe_net
+    }
+    if {![regexp {Wire capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> early_wire late_wire]} {
+        stop "wire capacitance of $probe not understood: [string trim $text]"
+    }
+    if {$late_wire eq ""} {
+        set late_wire $early_wire
+    }
+    set tolerance [expr {1e-5 + 0.005 * $late_expected}]
+    set acting [expr {$late_coupling > 0 && $late_wire > $late_ground + $late_coupling && $early_wire < $early_ground + $early_coupling
+        && abs($late_wire - $late_expected) <= $tolerance && abs($early_wire - $early_expected) <= $tolerance}]
+    item [expr {$acting ? "PASS" : "FAIL"}] coupling_factors $probe \
+        [format "wire %.4f pF late (nominal %.4f, expected %.4f), %.4f pF early (nominal %.4f, expected %.4f)" \
+            $late_wire [expr {$late_ground + $late_coupling}] $late_expected \
+            $early_wire [expr {$early_ground + $early_coupling}] $early_expected]
+} else {
+    read_spef -max $late_spef
+    read_spef -min $early_spef
+}
 
 # Every net with a load or a wire must carry parasitics, so an unrouted net
 # fails here rather than passing with zero wire. Outputs left open (adder
@@ -199,6 +335,23 @@ proc unit {pin} {
 
 file mkdir $scratch/reports
 foreach {check side} {setup max hold min} {
+    # Under the bound, setup is judged without common clock path credit:
+    # launch and capture edges differ, and so can their aggressors. Hold
+    # keeps the credit, both edges being the same.
+    if {$coupling_bound} {
+        set sta_crpr_enabled 1
+        if {$check eq "setup"} {
+            sta::with_output_to_variable text {
+                report_worst_slack -max -digits 4
+            }
+            if {![regexp {worst slack(?: \S+)?\s+(-?[0-9.]+)} $text -> credited]} {
+                item FAIL setup_credit_slack_ns - "worst slack with the credit not understood: [string trim $text]"
+                continue
+            }
+            item INFO setup_credit_slack_ns [format %.3f $credited] "worst setup slack with common clock path credit, not judged"
+            set sta_crpr_enabled 0
+        }
+    }
     sta::with_output_to_variable text {
         report_worst_slack -$side -digits 4
     }
@@ -259,8 +412,12 @@ foreach {check side} {setup max hold min} {
     }
 
     set wns [expr {min($worst, 0.0)}]
+    set credit ""
+    if {$coupling_bound} {
+        set credit [expr {$check eq "setup" ? ", common clock path credit off" : ", common clock path credit on"}]
+    }
     item [expr {$worst < 0 ? "FAIL" : "PASS"}] ${check}_wns_ns [format %.3f $wns] \
-        [format "worst slack %.3f, tns %.3f, %d failing endpoints, paths in %s" $worst $total [dict size $failing] $paths_file]
+        [format "worst slack %.3f, tns %.3f, %d failing endpoints, paths in %s%s" $worst $total [dict size $failing] $paths_file $credit]
     item INFO ${check}_tns_ns [format %.3f $total]
     item INFO ${check}_worst_slack_ns [format %.3f $worst]
     if {[dict size $failing]} {
@@ -275,6 +432,9 @@ foreach {check side} {setup max hold min} {
                 [expr {$count ? [format "%s, worst %.3f at %s" $unit $slack $name] : $unit}]
         }
     }
+}
+if {$coupling_bound} {
+    set sta_crpr_enabled 1
 }
 
 finish
