@@ -54,6 +54,13 @@ set controller_cells {u_smp_ctrl.* u_dec_ctrl.*}
 set lines {}
 set failures 0
 proc item {verdict what figure {limit ""} {detail ""}} {
+    # Figures under the coupling bound are reported beside the targets and
+    # not held to them.
+    if {$::coupling_bound && ($verdict eq "INFO" || $limit ne "") && [regexp {^-?\d+\.\d+$} $figure]} {
+        set detail [string trimright "coupling bound[expr {$limit eq "" ? "" : [format ", limit %.3f not applied" $limit]}], $detail" ", "]
+        set verdict INFO
+        set limit ""
+    }
     set limit_text [expr {$limit eq "" ? "" : [format "limit %.3f" $limit]}]
     set text [format "%-4s %-7s %-4s %-36s %-22s %8s %-12s %s" $verdict $::mode $::corner \
         [lindex $what 0] [lindex $what 1] $figure $limit_text $detail]
@@ -80,6 +87,16 @@ proc finish {} {
     exit [expr {$::failures ? 1 : 0}]
 }
 set parasitics none
+
+# Crosstalk bound: late arrivals with every coupling capacitance doubled,
+# early arrivals with it dropped
+set coupling_bound 0
+if {[info exists ::env(CLOCK_COUPLING_BOUND)] && $::env(CLOCK_COUPLING_BOUND) ni {"" 0}} {
+    if {$::env(CLOCK_COUPLING_BOUND) ne "1"} {
+        stop "CLOCK_COUPLING_BOUND is $::env(CLOCK_COUPLING_BOUND), not 0 or 1"
+    }
+    set coupling_bound 1
+}
 
 # views of the corner
 if {![dict exists $mode_sdcs $mode]} {
@@ -242,6 +259,52 @@ proc arrival {pin side edge} {
         return ""
     }
     return $value
+}
+
+# The same SPEF is read again for each side with its factor. Every sink must
+# then be later on the late side and earlier on the early side than with the
+# nominal coupling, or a factor did not act.
+if {$coupling_bound} {
+    set nominal {}
+    dict for {name pins} $sinks {
+        foreach pin $pins {
+            dict set nominal [get_full_name $pin] [list [arrival $pin max rise] [arrival $pin min rise]]
+        }
+    }
+    if {[catch {
+        read_spef -max -coupling_reduction_factor 2 $spef
+        read_spef -min -coupling_reduction_factor 0 $spef
+    } error]} {
+        stop "coupling bound: $spef not read with coupling factors ([string range $error 0 120])"
+    }
+    set parasitics "$parasitics, coupling bound (coupling doubled late, dropped early)"
+    dict for {name pins} $sinks {
+        set unmoved {}
+        set later 0.0
+        set earlier 0.0
+        foreach pin $pins {
+            lassign [dict get $nominal [get_full_name $pin]] late early
+            set bound_late [arrival $pin max rise]
+            set bound_early [arrival $pin min rise]
+            if {"" in [list $late $early $bound_late $bound_early]} {
+                lappend unmoved "[get_full_name $pin] without arrival"
+                continue
+            }
+            if {$bound_late - $late < 1e-6 || $early - $bound_early < 1e-6} {
+                lappend unmoved [format "%s late %.4f to %.4f, early %.4f to %.4f" [get_full_name $pin] $late $bound_late $early $bound_early]
+                continue
+            }
+            set later [expr {max($later, $bound_late - $late)}]
+            set earlier [expr {max($earlier, $early - $bound_early)}]
+        }
+        if {[llength $unmoved]} {
+            item FAIL [list $name coupling_factor] [llength $unmoved] "" \
+                "of [llength $pins] sinks not moved by the coupling factors, first [lindex $unmoved 0]"
+        } else {
+            item PASS [list $name coupling_factor] [llength $pins] "" \
+                [format "every sink later by up to %.3f and earlier by up to %.3f than with nominal coupling" $later $earlier]
+        }
+    }
 }
 
 # Insertion is the late arrival of the rising edge from the clock's source
@@ -674,6 +737,37 @@ if {[llength $bare]} {
     item FAIL {parasitics clock_drivers} [llength $bare] "" "clock drivers without parasitics, first [lindex $bare 0]"
 } else {
     item INFO {parasitics unannotated} $unannotated_count "" "drivers without parasitics, none on a clock path"
+}
+
+# Coupling on the measured clock nets in the SPEF of the bound, by the same
+# parser as the clock stage report, which fails on any line it cannot read
+if {$coupling_bound} {
+    set listing $scratch/${mode}_${corner_name}_clock_nets.txt
+    file mkdir $scratch
+    set handle [open $listing w]
+    set listed {}
+    dict for {name pins} $sinks {
+        foreach pin $pins {
+            foreach step [clock_path $pin] {
+                if {[get_property $step direction] ne "output"} continue
+                set net [get_nets -quiet -of_objects $step]
+                if {$net in {"" NULL} || [dict exists $listed [get_full_name $net]]} continue
+                dict set listed [get_full_name $net] 1
+                set cell [get_cells -of_objects $step]
+                puts $handle [string map {\\ {}} [join [list $name [get_full_name $net] [get_full_name $cell] [get_property $cell ref_name]]]]
+            }
+        }
+    }
+    close $handle
+    catch {exec python3 flow/clock_coupling.py --corner $corner $spef $listing 2>@1} coupling
+    set summary [lindex [split [string trimright $coupling "\n"] "\n"] end]
+    if {![regexp {^clock coupling \S+: (\d+) nets, coupling ([0-9.]+) of ([0-9.]+) fF} $summary -> count coupled total]} {
+        item FAIL {coupling clock_nets} - "" "coupling of the clock nets not read from $spef: [string range $summary 0 160]"
+    } elseif {$coupled <= 0.0} {
+        item FAIL {coupling clock_nets} $count "" "no coupling capacitance on the $count measured clock nets in $spef, so the bound equals the nominal figures"
+    } else {
+        item PASS {coupling clock_nets} $count "" "coupling $coupled of $total fF on the measured clock nets in $spef"
+    }
 }
 
 finish

@@ -3,7 +3,8 @@
 CLOCK_TARGETS ?= specification
 CLOCK_PNR_DIR ?= $(if $(filter release_2_0 release_2_2,$(CLOCK_TARGETS)),build/r20/pnr,$(PNR_DIR))
 CLOCK_CHECKPOINT ?= $(CLOCK_PNR_DIR)/8_eco.odb
-CLOCK_DIR ?= build/clk
+CLOCK_COUPLING_BOUND ?= 0
+CLOCK_DIR ?= $(if $(filter 1,$(CLOCK_COUPLING_BOUND)),build/clk_coupling,build/clk)
 CLOCK_REPORTS ?= $(CLOCK_DIR)/reports
 CLOCK_MODES ?= func shift capture
 CLOCK_CORNERS ?= slow fast
@@ -15,6 +16,11 @@ CLOCK_CORNERS ?= slow fast
 # extraction of the checkpoint's DEF with the same rules gives it.
 # FAST_SKEW_NS, SLOW_SKEW_NS, DOMAIN_INSERTION_NS, HCLK_INSERTION_NS and
 # ORDER_MARGIN_NS override the targets.
+# CLOCK_COUPLING_BOUND=1 reads the parasitics with every coupling capacitance
+# doubled for late arrivals and dropped for early ones, and reports the same
+# figures as INFO lines that no target is applied to. The run fails only
+# where the bound cannot be had. Its default folder is build/clk_coupling, and
+# a CLOCK_DIR given with it should be a folder of its own as well.
 
 # Target sets: the specification's, or those of a release
 CHECK_CLOCK_CORNERS = $(CLOCK_CORNERS)
@@ -195,6 +201,7 @@ check-clocks:
 	for mode in $(CLOCK_MODES); do \
 	  for corner in $(CHECK_CLOCK_CORNERS); do \
 	    $(CLOCK_TARGET_ENV) MODE=$$mode CORNER=$$corner CHECKPOINT=$(CLOCK_CHECKPOINT) CLOCK_DIR=$(CLOCK_DIR) \
+	      CLOCK_COUPLING_BOUND=$(CLOCK_COUPLING_BOUND) \
 	      REPORT=$(CLOCK_REPORTS)/clocks_$${mode}_$$corner.txt \
 	      $(PNR_RUN) flow/check_clocks.tcl > $(CLOCK_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
 	    if [ -s $(CLOCK_REPORTS)/clocks_$${mode}_$$corner.txt ]; then \
@@ -224,13 +231,18 @@ CLOCK_FAULT_OTHER_SPEF ?= build/signoff/ppmr_rx_eco3
 CLOCK_FAULT_SIGNOFF_LAYOUT ?= $(PNR_DIR)/9_eco_drop_clear.odb
 CLOCK_FAULT_SIGNOFF_SPEF ?= build/signoff/ppmr_rx_eco1
 CLOCK_FAULT_R20_LAYOUT ?= $(PNR_DIR)/11_eco_power.odb
+CLOCK_FAULT_COUPLING_LAYOUT ?= build/r22/pnr/9_fill.odb
+CLOCK_FAULT_COUPLING_SPEF ?= build/signoff/ppmr_rx_r22_100mhz
+CLOCK_FAULT_COUPLING_GRADE ?= flow/grade_100mhz.tcl
 
-.PHONY: check-clocks-faults check-clocks-spef-fault check-clocks-signoff-fault check-clocks-release-2-0-fault
+.PHONY: check-clocks-faults check-clocks-spef-fault check-clocks-signoff-fault check-clocks-release-2-0-fault \
+  check-clocks-coupling-fault
 check-clocks-faults:
 	@status=0; \
 	$(MAKE) --no-print-directory check-clocks-spef-fault || status=1; \
 	$(MAKE) --no-print-directory check-clocks-signoff-fault || status=1; \
 	$(MAKE) --no-print-directory check-clocks-release-2-0-fault || status=1; \
+	$(MAKE) --no-print-directory check-clocks-coupling-fault || status=1; \
 	exit $$status
 
 # The SPEF match: release 1.5's layout passes with its own sign-off SPEF and
@@ -285,6 +297,29 @@ check-clocks-release-2-0-fault:
 	if [ $$status -eq 0 ] || [ $$fails -ne 2 ]; then \
 	  echo "R20_CLOCK_FAULT FAIL: the release 2.0 clock check did not fail on release 1.4's dec insertion in func and capture ($$fails of 2)"; exit 1; fi; \
 	echo "R20_CLOCK_FAULT PASS: the release 2.0 clock check fails on release 1.4's dec insertion in func and capture"
+
+# The coupling bound on release 2.2's sign-off SPEF with every coupling
+# capacitor turned into a ground capacitor on its own node. Each net keeps its
+# total, so the SPEF still matches the layout, but no factor can act: every
+# clock must fail its coupling_factor line and the clock nets their coupling
+# line.
+check-clocks-coupling-fault:
+	@mkdir -p $(CLOCK_FAULT_DIR)/coupling_spef
+	@spef=$$(ls $(CLOCK_FAULT_COUPLING_SPEF)/parasitics/ss_100C_1v60.spef $(CLOCK_FAULT_COUPLING_SPEF)/ss_100C_1v60.spef 2> /dev/null | head -n 1); \
+	if [ -z "$$spef" ]; then echo "COUPLING_FAULT FAIL: no ss_100C_1v60.spef in $(CLOCK_FAULT_COUPLING_SPEF)"; exit 1; fi; \
+	awk '/^\*CAP/ { cap = 1; print; next } /^\*(RES|END)/ { cap = 0 } cap && NF == 4 { print $$1, $$2, $$4; next } { print }' $$spef \
+	  > $(CLOCK_FAULT_DIR)/coupling_spef/ss_100C_1v60.spef; \
+	FLOW_GRADE=$(CLOCK_FAULT_COUPLING_GRADE) $(MAKE) --no-print-directory check-clocks CLOCK_COUPLING_BOUND=1 \
+	  SPEF_DIR=$(CLOCK_FAULT_DIR)/coupling_spef CLOCK_MODES=func CLOCK_CORNERS=slow CLOCK_CHECKPOINT=$(CLOCK_FAULT_COUPLING_LAYOUT) \
+	  CLOCK_DIR=$(CLOCK_FAULT_DIR)/coupling > $(CLOCK_FAULT_DIR)/coupling.out 2>&1; \
+	status=$$?; report=$(CLOCK_FAULT_DIR)/coupling/reports/clocks_func_slow.txt; \
+	grep -h '^FAIL' $$report | cut -c1-200; \
+	matched=$$(grep -h '^PASS .* spef_match ' $$report | wc -l); \
+	factor=$$(grep -h '^FAIL func *slow \(smp_clk_gen\|dec_clk_gen\|hclk\) *coupling_factor ' $$report | wc -l); \
+	nets=$$(grep -h '^FAIL func *slow coupling *clock_nets .*no coupling capacitance' $$report | wc -l); \
+	if [ $$status -eq 0 ] || [ $$matched -ne 1 ] || [ $$factor -ne 3 ] || [ $$nets -ne 1 ]; then \
+	  echo "COUPLING_FAULT FAIL: SPEF matched $$matched of 1, coupling_factor failed for $$factor of 3 clocks, clock nets $$nets of 1"; exit 1; fi; \
+	echo "COUPLING_FAULT PASS: without coupling capacitors in the SPEF the coupling bound fails on every clock and on the clock nets"
 
 # Stage by stage figures of the functional clock trees, at each corner, from
 # sign-off's parasitics
