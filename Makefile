@@ -237,6 +237,7 @@ include tests/status_reads.mk
 # release 2.2, the metal fill by the kit's rules
 include flow/release_2_2.mk
 include tests/fill_rules.mk
+include tests/clock_reach.mk
 # proof that the FIFO write pointer's reset changes no port
 include tools/fifo_reset.mk
 

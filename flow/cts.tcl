@@ -451,13 +451,48 @@ foreach {root domain} $clock_domains {
             }
         }
     } else {
-        set hub_count [expr {int(ceil([llength $regions] / double($clock_hub_fanout)))}]
-        set per_hub [expr {int(ceil([llength $regions] / double($hub_count)))}]
+        # Far regions stand half way out on a hub buffer of their own here
+        # too. A grade may name regions that keep a shared hub buffer, as
+        # release 2.0's smp tree was built.
+        set near {}
+        set far {}
+        foreach item $regions {
+            set inst [[lindex $item 0 0] getInst]
+            lassign [$inst getLocation] own_x own_y
+            set distance [expr {abs($own_x - $hub_x) + abs($own_y - $hub_y)}]
+            if {![info exists clock_region_reach] || $distance <= $clock_region_reach * $dbu} {
+                lappend near $item
+            } elseif {[info exists clock_region_reach_kept] && [$inst getName] in $clock_region_reach_kept} {
+                lappend near $item
+                puts [format "%s region %s: %.0f um from the hub, beyond the reach, kept on a shared hub buffer" \
+                    $domain [$inst getName] [expr {$distance / $dbu}]]
+            } else {
+                lappend far $item
+            }
+        }
         set index 0
-        foreach group [split_items $regions $per_hub 1e9] {
+        if {[llength $near]} {
+            set hub_count [expr {int(ceil([llength $near] / double($clock_hub_fanout)))}]
+            set per_hub [expr {int(ceil([llength $near] / double($hub_count)))}]
+            foreach group [split_items $near $per_hub 1e9] {
+                set buffer [new_buffer $clock_trunk_buffer clock_hub_${domain}_$index $hub_x $hub_y]
+                drive $buffer [group_pins $group]
+                lappend hubs [$buffer findITerm A]
+                incr index
+            }
+        }
+        foreach item $far {
+            set pin [lindex $item 0 0]
+            set inst [$pin getInst]
+            set cell [$inst getMaster]
+            lassign [$inst getLocation] own_x own_y
+            $inst setLocation [expr {round(($own_x + $hub_x - [$cell getWidth] / 2.0) / 2.0)}] \
+                [expr {round(($own_y + $hub_y - [$cell getHeight] / 2.0) / 2.0)}]
             set buffer [new_buffer $clock_trunk_buffer clock_hub_${domain}_$index $hub_x $hub_y]
-            drive $buffer [group_pins $group]
+            drive $buffer [list $pin]
             lappend hubs [$buffer findITerm A]
+            puts [format "%s region %s: %.0f um from the hub, placed half way on its own hub buffer" \
+                $domain [$inst getName] [expr {(abs($own_x - $hub_x) + abs($own_y - $hub_y)) / $dbu}]]
             incr index
         }
     }

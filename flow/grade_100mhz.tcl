@@ -22,6 +22,10 @@ set kit_cut_resistances 1
 # With 1,200 um five regions left the hub and the dec root's edge reached
 # 0.54 ns.
 set clock_region_reach 1500.0
+# Release 2.0's smp tree has more regions than stand at the hub, and it was
+# built before the reach applied there. This region lies 1,569 um out and
+# keeps its shared hub buffer, so that the release rebuilds as signed off.
+set clock_region_reach_kept {clock_region_smp_0}
 # The dec trunk's one repeater stands half way, not 600 um before the hub,
 # so that the root's 1,800 um wire no longer reaches the repeater with a
 # 0.62 ns edge.
