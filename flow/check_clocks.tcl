@@ -612,8 +612,10 @@ proc tree_pins {root} {
     return $pins
 }
 if {$mode eq "func" && [info exists ::env(CLOCK_TRANSITION_NS)] && [at_corner CLOCK_TRANSITION_CORNERS]} {
-    set limit [target CLOCK_TRANSITION_NS 0.0]
+    set tree_limit [target CLOCK_TRANSITION_NS 0.0]
     foreach {name root} {smp_clk_gen u_smp_ctrl.u_out_gate dec_clk_gen u_dec_ctrl.u_out_gate hclk u_hclk_mux.u_cell} {
+        # DEC_TRANSITION_NS, where given, holds the dec tree alone.
+        set limit [expr {$name eq "dec_clk_gen" ? [target DEC_TRANSITION_NS $tree_limit] : $tree_limit}]
         if {[llength [get_cells -quiet $root]] != 1} {
             item FAIL [list $name transition_ns] - "" "no cell $root"
             continue

@@ -1,7 +1,7 @@
 # Clock insertion, skew and SRAM read-capture order on a routed checkpoint
 
 CLOCK_TARGETS ?= specification
-CLOCK_PNR_DIR ?= $(if $(filter release_2_0 release_2_2,$(CLOCK_TARGETS)),build/r20/pnr,$(PNR_DIR))
+CLOCK_PNR_DIR ?= $(if $(filter release_2_0 release_2_2 release_2_3,$(CLOCK_TARGETS)),build/r20/pnr,$(PNR_DIR))
 CLOCK_CHECKPOINT ?= $(CLOCK_PNR_DIR)/8_eco.odb
 CLOCK_COUPLING_BOUND ?= 0
 CLOCK_DIR ?= $(if $(filter 1,$(CLOCK_COUPLING_BOUND)),build/clk_coupling,build/clk)
@@ -173,8 +173,23 @@ CLOCK_TARGET_ENV = FLOW_GRADE=$(CLOCK_GRADE) PNR_DIR=$(CLOCK_PNR_DIR) \
   INSERTION_REFERENCE="func slow hclk $(if $(SPEF_DIR),1.992,2.043)" INSERTION_GROWTH_NS=0.005 \
   ORDER_MARGIN_NS=0.05 ORDER_MARGIN_CORNERS="slow fast" \
   SRAM_GATED=1
+# Release 2.3, clock margins: smp and dec insertion at most 3.40 ns and the
+# dec tree's edge at most 0.45 ns at ss on both extractions, hclk within the
+# specification's 3.0 ns, read order at least 0.10 ns at ss and ff.
+else ifeq ($(CLOCK_TARGETS),release_2_3)
+CHECK_CLOCK_CORNERS = $(filter-out typical,$(CLOCK_CORNERS)) typical
+CLOCK_GRADE ?= flow/grade_100mhz.tcl
+
+CLOCK_TARGET_ENV = FLOW_GRADE=$(CLOCK_GRADE) PNR_DIR=$(CLOCK_PNR_DIR) \
+  CLOCK_TRANSITION_NS=0.50 DEC_TRANSITION_NS=0.45 CLOCK_TRANSITION_CORNERS=slow \
+  SRAM_TRANSITION_NS=0.150 SRAM_TRANSITION_CORNERS=typical \
+  DEC_INSERTION_NS=3.40 DEC_INSERTION_CORNERS=slow \
+  SMP_INSERTION_NS=3.40 SMP_INSERTION_CORNERS=slow \
+  INSERTION_MODES="func capture" \
+  ORDER_MARGIN_NS=0.10 ORDER_MARGIN_CORNERS="slow fast" \
+  SRAM_GATED=1
 else ifneq ($(CLOCK_TARGETS),specification)
-CLOCK_TARGET_ERROR = no clock target set $(CLOCK_TARGETS) (specification, release_1_3, release_1_4, release_1_5, release_2_0 or release_2_2)
+CLOCK_TARGET_ERROR = no clock target set $(CLOCK_TARGETS) (specification, release_1_3, release_1_4, release_1_5, release_2_0, release_2_2 or release_2_3)
 endif
 
 # Every stage sources the file that FLOW_GRADE names, and only release 2.0's
