@@ -168,7 +168,7 @@ ci-place: $(PNR_DIR)/4_place.odb
 early: $(PNR_DIR)/4_place.odb
 	signoff run signoff/ppmr_rx.toml --early $(PNR_DIR)/4_place.def
 
-# The whole sign-off: release 1.5 and release 2.2 at both grades, each with
+# The whole sign-off: release 1.5 and release 2.3 at both grades, each with
 # the project's own checks of what sign-off does not measure, the read
 # capture check on each release's RTL with its mutant, and the status reads
 # at both grades with their planted faults. Every one runs, and the
@@ -178,7 +178,7 @@ signoff:
 	status=0; \
 	$(MAKE) release-1-4-tables || status=1; \
 	$(MAKE) signoff-eco-insertion || status=1; \
-	$(MAKE) signoff-r22 || status=1; \
+	$(MAKE) signoff-r23 || status=1; \
 	$(MAKE) check-capture || status=1; \
 	$(MAKE) check-capture-mutant || status=1; \
 	$(MAKE) check-status-reads || status=1; \
@@ -188,12 +188,13 @@ signoff:
 	$(MAKE) check-reset-phases || status=1; \
 	exit $$status
 
-# Releases 1.1 to 1.4, superseded by release 1.5, and release 2.1,
-# superseded by release 2.2, signed off again with their own checks.
+# Releases 1.1 to 1.4, superseded by release 1.5, and releases 2.1 and 2.2,
+# superseded by release 2.3, signed off again with their own checks.
 .PHONY: signoff-superseded
 signoff-superseded: $(PNR_DIR)/8_eco.gds
 	status=0; \
 	$(MAKE) signoff-r20 || status=1; \
+	$(MAKE) signoff-r22 || status=1; \
 	signoff run signoff/ppmr_rx.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-netlist NETLIST=$(PNR_DIR)/8_eco.v || status=1; \
 	$(MAKE) check-clocks CLOCK_CHECKPOINT=$(PNR_DIR)/8_eco.odb || status=1; \
@@ -237,6 +238,8 @@ include tests/status_reads.mk
 # release 2.2, the metal fill by the kit's rules
 include flow/release_2_2.mk
 include tests/fill_rules.mk
+# release 2.3, the crosstalk bound and clock margins
+include flow/release_2_3.mk
 include tests/clock_reach.mk
 # proof that the FIFO write pointer's reset changes no port
 include tools/fifo_reset.mk
@@ -259,8 +262,9 @@ release-1-4-tables: $(PNR_DIR)/$(POWER_ECO_OUTPUT).gds $(POWER_ECO_SRC)/design.j
 # synthesized netlist with its bad cases, the read capture check on each
 # release's RTL and its mutant, the status reads at both grades with their
 # planted faults, the density report's bad cases, then release 2.0's flow
-# through placement with its checks, the equivalence of its placed
-# netlist with the RTL and its early sign-off run.
+# through placement with its checks, the tree step's far-region rule on
+# its placement with its bad case, the equivalence of its placed netlist
+# with the RTL and its early sign-off run.
 CI_DIR := build/ci
 .PHONY: ci
 ci:
@@ -284,5 +288,6 @@ ci:
 	$(MAKE) check-fill-rules-faults FILL_RULES_DIR=$(CI_DIR)/fill_rules
 	$(MAKE) check-metal-only-faults METAL_ONLY_DIR=$(CI_DIR)/metal_only
 	$(MAKE) r20-ci-place
+	$(MAKE) check-clock-reach-faults CLOCK_REACH_DIR=$(CI_DIR)/clock_reach
 	$(MAKE) r20-equiv
 	signoff run signoff/ppmr_rx_100mhz.toml --early $(R20_PNR)/4_place.def --out $(CI_DIR)/early -j $(THREADS)

@@ -33,13 +33,17 @@ grade, was read against the requirements, the limits of both grades,
 before the grade's layout existed, with release 1.5's layout re-timed at
 10 ns on our extraction as its test case (GR-1 to GR-8). The grade's
 layout, its flow changes and its record were read the same way once the
-layout existed (GR-9 to GR-12). Release 2.1's status-read rule, the model's
-windows and the bench's check were read against ``ppmr_regs`` and the
-tracker by a reader who had no part in them, with directed simulations of
-each case (ST-1 to ST-14). Release 2.2's fill plan, its scripts and its
-first layouts were read against the requirements, :doc:`plan`, rows IN,
-GR and ST-13 and sign-off's notes on its decks by a reader who had no part
-in them, with the fill measured in the layouts (FL-1 to FL-16).
+layout existed (GR-9 to GR-12), and GR-13 came from the mend of GR-10.
+Release 2.1's status-read rule, the model's windows and the bench's check
+were read against ``ppmr_regs`` and the tracker by a reader who had no part
+in them, with directed simulations of each case (ST-1 to ST-14). Release
+2.2's fill plan, its scripts and its first layouts were read against the
+requirements, :doc:`plan`, rows IN, GR and ST-13 and sign-off's notes on
+its decks by a reader who had no part in them, with the fill measured in
+the layouts (FL-1 to FL-16). Release 2.3's plan, its ECO stage, its checks
+and its sign-off configurations were read the same way against the
+release's targets, with the data-path, crosstalk and clock checks run on a
+trial of the ECO and on release 2.2 (XT-1 to XT-14).
 
 .. list-table::
    :header-rows: 1
@@ -875,10 +879,16 @@ in them, with the fill measured in the layouts (FL-1 to FL-16).
        regions among their loads layout e had its latest dec register at
        3.579 ns.
      - moderate
-     - Not changed in release 2.0, whose tree is as checked. The tree step
-       should fail where a grade sets a reach and a domain takes the
-       hub-buffer branch.
-     - none yet; the clock check on each new layout
+     - Not changed in release 2.0, whose tree is as checked. Release 2.3:
+       the hub-buffer branch places a region beyond the reach half way out
+       on a hub buffer of its own, as the direct branch does, whatever the
+       domain's region count. A grade may name regions that keep a shared
+       hub buffer; release 2.0's grade names smp region 0 (GR-13), so
+       releases 1.1 to 2.0 rebuild their tree step byte for byte. Making
+       the step stop instead would have stopped release 2.0's own smp tree.
+     - ``make check-clock-reach`` on release 2.0's placement, and
+       ``check-clock-reach-faults``: dec forced into the hub-buffer branch
+       passes with the rule and fails with its far region kept back
    * - GR-11
      - Every stage of every release sources the file that FLOW_GRADE names
        in the environment, and the stamps of releases 1.1 to 1.5 hash only
@@ -905,6 +915,16 @@ in them, with the fill measured in the layouts (FL-1 to FL-16).
      - The plan states the 100 MHz verdict as open with its reason, and the
        release run signs off both configurations with ``--record``.
      - ``make signoff``, runs/signoff.csv
+   * - GR-13
+     - Found while GR-10 was mended: smp has 68 regions and has always
+       taken the hub-buffer branch, so the reach never applied to it. Its
+       region 0 lies 1,569 um from the hub, beyond the reach, on a shared
+       hub buffer in release 2.0's layout.
+     - note
+     - Kept in releases 2.0 to 2.3, whose smp tree meets its targets (edge
+       0.478 ns, insertion 3.363 ns on our extraction). Release 2.0's grade
+       names the region, and any other far region now moves.
+     - ``make check-clock-reach`` reports it as kept
    * - ST-1
      - An smp_rst_n pulse shorter than about 10 ns can pass between two hclk
        edges without reaching the hclk side's synchronizer. The smp side is
@@ -1200,3 +1220,111 @@ in them, with the fill measured in the layouts (FL-1 to FL-16).
        tile line in two layouts; ``make check-fill-rules`` checks the
        whole GDS, tile lines included.
      - ``make check-fill-rules``
+   * - XT-1
+     - On the first trial of the ECO one sample_data register missed hold
+       on the crosstalk bound at -0.004 ns. Its pin was not on the list,
+       which came from release 2.2's figures, and the ECO had moved the
+       cells beside its input wire.
+     - serious
+     - Every sample_data input now takes a slow delay cell, not only those
+       under 20 ps on release 2.2; the next trial passes the bound at both
+       grades.
+     - ``make check-crosstalk`` at both grades
+   * - XT-2
+     - The clock targets fail on the trial (dec insertion 3.412 ns, the root
+       edge 0.483 ns, the read order 0.057 to 0.076 ns at ff on four
+       macros), the plan did not say so, and the larger read buffer slows
+       its region net's edge from 0.453 to 0.468 ns.
+     - serious
+     - The plan gives the figures and the reason each miss needs a new
+       tree; the misses are listed in signoff/pending. The larger read
+       buffer is left out: on sign-off's parasitics it slowed its region
+       net's edge to 0.476 ns and the latest dec sink by 8 ps.
+     - ``make check-clocks CLOCK_TARGETS=release_2_3`` on both
+       extractions, failing as listed
+   * - XT-3
+     - The fill stage found the classes again on the ECO's database, which
+       has no fill and reads more slack, so 59 of release 2.2's timing
+       nets lost their clearance in each mode and the bound's setup at ss
+       fell from 0.110 to 0.040 ns.
+     - serious
+     - The stage takes the union of release 2.2's classes and the ECO's,
+       so no net loses its class.
+     - ``make check-crosstalk``; the stage logs each class's count
+   * - XT-4
+     - The plan's table left out the change it takes, named no run, and
+       gave the clk0 region wire as 1,547, 1,599 and 1,609 um.
+     - moderate
+     - The table has the chosen row; the figures are trial layouts from
+       release 2.2 and the release's own are in runs/24. The wire is about
+       1,600 um (1,599 um of routed segments; 1,609 um along the wire to
+       its farthest point).
+     - none needed
+   * - XT-5
+     - The [frozen] table did not keep the clock tree.
+     - moderate
+     - It keeps it, with the moved region buffer excepted.
+     - sign-off's frozen check
+   * - XT-6
+     - The place limit in ``flow/eco_routing.tcl`` and the Makefile edits
+       change the stamps of releases 1.5 to 2.2, which are then rebuilt.
+     - moderate
+     - The limit acts only where ``site_limits`` is set, which only the
+       release 2.3 ECO does. The release run rebuilds every release from a
+       clean clone and compares each final DEF with its record.
+     - the release run's DEF comparison (runs/24)
+   * - XT-7
+     - The dec edge limit, the release 2.3 target set and the place limit
+       have no planted fault.
+     - moderate
+     - The target set fails on the release's own layout for the reasons
+       listed, while smp passes its 0.50 ns edge beside dec's 0.45 ns.
+       Without the place limit the ECO's trial stopped in the placement
+       check (DPL-0033, hold9720 outside fifo_band).
+     - the release run's clock reports; the trial log
+   * - XT-8
+     - The kept region of release 2.0 sits in the grade file that any new
+       100 MHz layout reads, so a new tree would keep it too.
+     - moderate
+     - Kept in the grade file with a comment. A new layout of this grade
+       must take it out, and its own tree is then held to the rule.
+     - ``make check-clock-reach`` on each new layout
+   * - XT-9
+     - Two listed pins on one driver would resize it twice.
+     - minor
+     - Every cell of the table becomes a slow one and a slow cell is
+       skipped, so a shared driver is resized once.
+     - none needed
+   * - XT-10
+     - The density target kept stale reports and the compare's fault had
+       no prerequisite.
+     - minor
+     - Both reports are file targets that remove their old copies and
+       check their last line; the fault depends on release 2.2's report.
+     - ``make check-density-compare-faults``
+   * - XT-11
+     - The clock check runs with the 100 MHz constraints only.
+     - minor
+     - The tree and its parasitics are the same at both grades and no
+       clock figure depends on the period; stated in the plan.
+     - none needed
+   * - XT-12
+     - The plan gave the recovery path's change as 0.5 ns (the slack falls
+       by 0.355 ns), left out half the resize table, and a sign-off comment
+       miscounted the moved cells.
+     - minor
+     - Corrected; the counts come from the ECO's change report.
+     - none needed
+   * - XT-13
+     - ``flow/wire_geometry.tcl`` held two procedures that nothing calls,
+       and the router warned of three places of DRT-9801 on the trial.
+     - note
+     - The procedures are gone; the warnings are given in runs/24.
+     - none needed
+   * - XT-14
+     - The commit of the crosstalk check quotes figures of an older working
+       copy of release 2.2 (-0.040 ns, 15 endpoints), not the release's
+       (-0.046 ns, 25 endpoints).
+     - note
+     - The plan and runs/24 give the release's figures.
+     - none needed

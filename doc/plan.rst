@@ -1330,3 +1330,214 @@ leaves the fill out, so its timing should not move. On our extraction,
 most 10 ps under release 2.1's figures in every mode and corner at both
 grades, and ``make check-clocks`` holds smp and dec insertion to 3.45 ns
 and hclk to at most 5 ps over release 2.1's.
+
+Release 2.3: crosstalk bound and clock margins
+----------------------------------------------
+
+Release 2.3 is release 2.2's routed database with a cell ECO for both
+grades: hold delay cells on the paths that the crosstalk bound fails, two
+buffers of the capture-mode reset path resized, one dec region buffer
+moved. Every other cell and wire stays
+as release 2.2 has it, the metal fill is laid again by release 2.2's rules
+around the new wires, and the function does not change.
+
+The crosstalk bound
+~~~~~~~~~~~~~~~~~~~
+
+Up to release 2.2 every timing figure took each coupling capacitance as
+grounded at its nominal value. We now bound crosstalk on our extraction of
+the drawn layout (``make check-crosstalk``): late paths take every
+coupling to another signal net at twice its value and early paths take it
+at zero, launch and capture clock paths included. The fill stays as the
+data-path check takes it, grounded for late paths and removed for early
+ones, so the coupling to fill and to the supplies is grounded in both. The
+extraction keeps every coupling (threshold 0 fF, where the default of
+0.1 fF grounds 8% of the coupling at its nominal value), and the timer
+reads the same extraction with ``-coupling_reduction_factor`` 2 for max
+and 0 for min. Hold keeps the common clock path credit, since launch and
+capture are the same edge. Setup is judged without it, because the two
+edges are a cycle apart and their aggressors can differ.
+
+This is a bound, not a crosstalk analysis: no timing windows and no
+aggressor alignment. Every aggressor is taken to switch against the victim
+on late paths and with it on early ones.
+
+On release 2.2 the bound fails in three places, at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Nominal
+     - Bound
+     - Where
+   * - Hold, func and capture, ff
+     - +0.101 ns
+     - -0.046 ns (25 endpoints)
+     - sample_data inputs into u_sample_in, one u_tracker sum
+   * - Hold, shift, ff
+     - +0.106 ns
+     - -0.015 ns
+     - scan_in[4] into u_fifo.drop_count[12]
+   * - Setup, capture, ss, 100 MHz
+     - +0.253 ns
+     - -0.102 ns (27 endpoints)
+     - the dec_rst_n recovery path into u_metric_buffer
+
+The input holds fail because their budget is referenced to a register
+clock pin: the reference branch of the smp tree runs early at zero
+coupling while the capturing branch runs late at twice, and the input
+wire after its delay cell loses its coupling too. The timer gives no
+common path credit between the reference pin and the capture clock, which
+accounts for 37 ps of the -0.046 ns. The recovery path is the 10 ns
+``set_max_delay`` from dec_rst_n through 40 buffers to the metric buffer's
+capture registers, and loses 0.355 ns of slack on the bound.
+
+Fixes
+~~~~~
+
+Each path is fixed where it loses its slack (``flow/eco_margin.tcl``,
+settings in ``flow/eco_margin_settings.tcl``):
+
+- the buffer or delay cell in front of every sample_data register, and of
+  two FIFO scan inputs, becomes a slow delay cell unless it is one
+  already. A first list of the pins under 20 ps on release 2.2 left a
+  neighbour at -0.004 ns once its neighbours' cells had moved, so every
+  sample_data input takes it (58 cells change):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Cell
+       - Becomes
+       - At ff, 12 fF
+     * - dlygate4sd1_1, dlygate4sd2_1
+       - dlygate4sd3_1
+       - 0.17 to 0.42 ns
+     * - clkdlybuf4s25_2
+       - clkdlybuf4s50_1
+       - 0.18 to 0.36 ns
+     * - buf_2, clkbuf_1
+       - dlygate4sd3_1
+       - 0.08 to 0.42 ns
+
+  dlygate4sd2_1 is only 11 ps slower than dlygate4sd1_1 at ff. The
+  sample_data inputs keep over 2 ns of setup slack at ss on the bound,
+  the scan inputs over 10 ns;
+- where a register drives the data pin straight and the bound leaves
+  under 20 ps of hold (14 u_tracker sums, five scan inputs of the
+  decision bank and the FIFO, and one of the metric buffer that
+  came under in a trial of the clock changes), a dlygate4sd1_1 goes in front of the pin. Setup
+  at these pins is over 7 ns;
+- the two buffers of the reset path with the slowest edges, each driving
+  8 to 12 loads with a buf_4, become buf_8.
+
+Cells that grow are placed again at the nearest free site among the held
+wires, inside their placement region where they have one; a cell of the
+same width keeps its place.
+
+Clock margins
+~~~~~~~~~~~~~
+
+The dec tree's edges and insertion are limited by its root. The root
+buffer, a clkbuf_16 at the west edge, drives 1,479 um of met3 to the four
+trunk buffers, and its edge there, 0.482 ns at ss on our extraction, is
+the tree's slowest. The wire's capacitance sets it: coupling is 15% of the
+net's 0.26 pF and the fill under 0.2%, and no cell of the library drives
+0.26 pF with a faster edge. Every dec sink sits behind that edge, and the
+latest, metric buffer macro 2's clk1 (3.424 ns), has a read buffer and
+its gate below the region. We measured four ECOs on trial layouts from release 2.2, each with the
+fill laid again and our extraction at ss, before the one that release 2.3
+takes (last row; its own figures are in the run record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Root edge
+     - Latest dec sink
+   * - Release 2.2
+     - 0.482 ns
+     - 3.424 ns
+   * - Trunk buffers moved 215 um back along the root wire
+     - 0.466 ns
+     - 3.455 ns
+   * - Macro 1's clk0 region on a trunk buffer of its own, half way out
+     - 0.507 ns
+     - 3.442 ns
+   * - Root and trunk nets at twice the tree's spacing
+     - 0.541 ns
+     - 3.458 ns
+   * - Repeater half way along the clk0 region wire
+     - 0.484 ns
+     - 3.439 ns (the clk0 pin)
+   * - Macro 2's read buffer a clkbuf_16, with the change below
+     - 0.483 ns
+     - 3.412 ns
+   * - Macro 1's clk0 region moved 450 um out (release 2.3)
+     - 0.483 ns
+     - 3.424 ns
+
+Moving wire from the root to the trunk nets slows every region's input
+edge more than it speeds the root. A fifth trunk buffer lengthens the root
+wire. The wider spacing sent the root net round on met1 and met2 for
+338 um. A repeater adds a stage to the one branch. None meets both the
+0.45 ns edge and the 3.40 ns insertion. The larger read buffer takes 12 ps
+off the latest sink on our extraction, but on sign-off's parasitics its
+input slows its region net's edge to 0.476 ns and the latest sink by 8 ps,
+so release 2.3 leaves it. A root that meets both targets needs a stage
+more, which costs every dec sink about 0.26 ns unless the rest of the tree
+is built again round it: a new tree, which is a new layout from the tree
+step on. So release 2.3 keeps the root and makes one change, which the
+table's last row gives: the region buffer of macro 1's clk0 gate (GR-9)
+moves 450 um out along its own wire, on its trunk net, so that its wire
+of about 1,600 um becomes about 1,150 um and its edge on sign-off's
+parasitics, 0.495 ns in release 2.2, falls under 0.45 ns. On that trial
+the dec tree's worst edge on sign-off's parasitics is 0.448 ns, on macro
+2's read region net, and dec insertion 3.306 ns; on ours the root keeps
+0.483 ns and the read region net 0.453 ns.
+
+The read order (SR-1) at ff cannot reach 0.10 ns in the same tree. Each
+capture register's clock leaves the region net one gate after the macro's
+clk1 branch does, which has a read buffer and a gate, and at ff that
+branch is only about 78 ps later; the derates take about 0.11 ns of it
+and the credit gives back 0.09 ns. Making clk1 later at ff by the missing
+45 ps makes it about 120 ps later at ss, past the insertion target.
+Tapping the capture gates earlier takes them a whole stage earlier, and
+dec skew then passes 0.6 ns. Both need the new tree.
+
+Fill
+~~~~
+
+The fill stage lays the fill again as release 2.2 did. The net classes
+are release 2.2's, together with those found on the ECO's database: that
+database has no fill and so reads more slack, and by itself it would give
+59 fewer nets the timing class and lose up to 70 ps of setup on the bound.
+The union gives every net of release 2.2 its class and classes the new
+nets.
+
+Targets
+~~~~~~~
+
+Release 2.3 is signed off at both grades by
+``signoff/ppmr_rx_r23_100mhz.toml`` and ``signoff/ppmr_rx_r23_80mhz.toml``,
+each with a [frozen] table from release 2.2's DEF that keeps the logic,
+pins, outline, clock tree and the place of every cell but those the ECO
+moves, ECO goals that count exactly the plan's changes, and setup and hold
+goals 10 ps under release 2.2's sign-off figures. On our extraction
+``make check-crosstalk`` must pass at both grades, ``make check-datapath``
+holds setup and hold to release 2.2's figures as before, and ``make
+check-clocks CLOCK_TARGETS=release_2_3`` holds smp and dec insertion to
+3.40 ns and the dec tree's edge to 0.45 ns at ss on both extractions, the
+read order to 0.10 ns at ss and ff and every SRAM clock pin to 150 ps at
+tt, with the crosstalk bound's figure of each reported beside it
+(``CLOCK_COUPLING_BOUND=1``). The clock figures come from the 100 MHz
+grade's constraints and hold for both grades, since the tree and its
+parasitics are the same and no clock figure depends on the period.
+``make r23-density`` fails if any layer has fewer windows in the kit's
+range than release 2.2.
+
+Three of the clock targets fail by the reasons above, on our extraction:
+the dec tree's edge (the root), dec insertion, and the read order at ff on
+metric buffer macros 0 to 2 and slot buffer macro 1. They stay listed in
+signoff/pending with their figures, and ``signoff-r23`` fails on them.

@@ -145,6 +145,21 @@ proc free_site {inst x y obstacles} {
             set start [expr {max($start, $x1)}]
         }
         lappend stretches [list $start [$box xMax]]
+        # A cell of a placement region stays inside the region's boxes.
+        if {[info exists ::site_limits] && [dict exists $::site_limits $inst]} {
+            set inside {}
+            foreach limit [dict get $::site_limits $inst] {
+                lassign $limit lx0 ly0 lx1 ly1
+                if {$row_y < $ly0 || $row_y + $height > $ly1} continue
+                foreach stretch $stretches {
+                    lassign $stretch x0 x1
+                    if {min($x1, $lx1) > max($x0, $lx0)} {
+                        lappend inside [list [expr {max($x0, $lx0)}] [expr {min($x1, $lx1)}]]
+                    }
+                }
+            }
+            set stretches $inside
+        }
         foreach stretch $stretches {
             lassign $stretch x0 x1
             set low [expr {[$box xMin] + (($x0 - [$box xMin] + $site - 1) / $site) * $site}]
