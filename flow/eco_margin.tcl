@@ -114,14 +114,18 @@ foreach name $eco_hold_pins {
     if {![dict exists $eco_hold_sizes $old]} {
         error "eco: [$delay getName] before $name is a $old, which has no slower cell in the table"
     }
+    set master [dict get $eco_hold_sizes $old]
+    if {[dict exists $eco_hold_strong $name]} {
+        set master [dict get $eco_hold_strong $name]
+    }
     set width [[$delay getMaster] getWidth]
     release $delay
-    $delay swapMaster [$db findMaster [dict get $eco_hold_sizes $old]]
+    $delay swapMaster [$db findMaster $master]
     # A cell of the same width keeps its place; a wider one is placed again.
     if {[[$delay getMaster] getWidth] != $width} {
         lappend wanted [list $delay [list [centre $delay]]]
     }
-    note "resized [$delay getName] before $name, $old to [dict get $eco_hold_sizes $old]"
+    note "resized [$delay getName] before $name, $old to $master"
     incr resized_inputs
 }
 note "resized $resized_inputs hold delay cells"

@@ -27,6 +27,10 @@ set eco_hold_sizes {
     sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__dlygate4sd3_1
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__dlygate4sd3_1
 }
+# A dlygate4sd3_1 before slot_data[76] drives about 50 fF of wire and its
+# edge reached 0.775 ns at ss, over the 0.75 ns limit; the stronger
+# clkdlybuf4s50_2 keeps it under and is still about 0.37 ns at ff.
+set eco_hold_strong {{u_sample_in.slot_data[76]$_DFF_P_/D} sky130_fd_sc_hd__clkdlybuf4s50_2}
 set eco_hold_pins {{u_fifo.drop_count[12]$_DFFE_PP0P_/SCD} {u_fifo.g_entry[1].record[6]$_DFF_P_/SCD}}
 for {set bit 0} {$bit < 96} {incr bit} {
     lappend eco_hold_pins "u_sample_in.slot_data\[$bit\]\$_DFF_P_/D"
