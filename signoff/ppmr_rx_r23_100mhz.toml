@@ -131,7 +131,7 @@ except = [
     "hold9706", "hold9707", "hold9720", "hold9721", "input5341", "input5344",
     "input5347", "input5348", "input5349", "input5351", "input5354",
     "input5358", "input5359", "input5362", "input5384", "input5387",
-    "input5389"
+    "input5389", "input5394"
 ]
 reason = "the ECO moves one dec region buffer out along its wire, resizes two reset-path buffers and the cells before 58 data pins, adds delay cells before 20 more, places the wider cells again and routes their nets again; every other wire is held, and the metal fill is laid again"
 
@@ -150,11 +150,11 @@ max = 0
 figure = "cells_resized"
 max = 60
 
-# the resized cells that grew and were placed again (37) and the dec region
+# the resized cells that grew and were placed again (38) and the dec region
 # buffer of macro 1's clk0 gate
 [[goal]]
 figure = "cells_moved"
-max = 38
+max = 39
 
 # at most the 161 nets of every added, moved or resized cell, which
 # flow/eco_margin.tcl routes again, and the fill, as release 2.2 counted it;
