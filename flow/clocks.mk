@@ -246,8 +246,8 @@ CLOCK_FAULT_OTHER_SPEF ?= build/signoff/ppmr_rx_eco3
 CLOCK_FAULT_SIGNOFF_LAYOUT ?= $(PNR_DIR)/9_eco_drop_clear.odb
 CLOCK_FAULT_SIGNOFF_SPEF ?= build/signoff/ppmr_rx_eco1
 CLOCK_FAULT_R20_LAYOUT ?= $(PNR_DIR)/11_eco_power.odb
-CLOCK_FAULT_COUPLING_LAYOUT ?= build/r22/pnr/9_fill.odb
-CLOCK_FAULT_COUPLING_SPEF ?= build/signoff/ppmr_rx_r22_100mhz
+CLOCK_FAULT_COUPLING_LAYOUT ?= build/r23/pnr/11_fill.odb
+CLOCK_FAULT_COUPLING_SPEF ?= build/signoff/ppmr_rx_r23_100mhz
 CLOCK_FAULT_COUPLING_GRADE ?= flow/grade_100mhz.tcl
 
 .PHONY: check-clocks-faults check-clocks-spef-fault check-clocks-signoff-fault check-clocks-release-2-0-fault \
