@@ -246,3 +246,16 @@ Overflow is global routing's, DRC the router's markers and the kit deck's.
      - 7,953,165 fill squares by the kit's rules; windows under the minimum
        478, 363, 476, 451, 490 (met1 to met5), 2,077 beyond any kit fill;
        100 MHz PASS, 80 MHz PASS
+   * - 24 release 2.3, crosstalk bound and clock margins
+     - 848e571, ad500ec
+     - sign-off of releases 1.5 and 2.3 (both grades), cell ECO on release
+       2.2's database
+     - +0.490 (sign-off, 100 MHz, capture); +0.061 on the crosstalk bound
+       (ours)
+     - 0
+     - +0.113; +0.021 on the bound
+     - 23 tracks (global route, release 2.0)
+     - 0
+     - bound passes at both grades; dec edge 0.448 (sign-off), 0.483 ns
+       (ours, missed); read order at ff missed; 100 MHz PASS, 80 MHz PASS
+       at ad500ec

@@ -125,3 +125,31 @@ ppmr_rx_r22_80mhz,setup_slack_ns,2.99005
 ppmr_rx_r22_80mhz,synth_cells,15434
 ppmr_rx_r22_80mhz,timed_endpoints,19380
 ppmr_rx_r22_80mhz,wire_length_um,1.56832e+06
+ppmr_rx_r23_100mhz,bench_msymbols_per_s,5
+ppmr_rx_r23_100mhz,cell_area_um2,236911
+ppmr_rx_r23_100mhz,core_area_um2,4.67048e+06
+ppmr_rx_r23_100mhz,die_area_um2,4.76835e+06
+ppmr_rx_r23_100mhz,excepted_endpoints,7153
+ppmr_rx_r23_100mhz,exceptions,30
+ppmr_rx_r23_100mhz,hold_slack_ns,0.113374
+ppmr_rx_r23_100mhz,max_delays_ns,43.333
+ppmr_rx_r23_100mhz,period_ns,10
+ppmr_rx_r23_100mhz,power_mw,115.695
+ppmr_rx_r23_100mhz,setup_slack_ns,0.489811
+ppmr_rx_r23_100mhz,synth_cells,15434
+ppmr_rx_r23_100mhz,timed_endpoints,19380
+ppmr_rx_r23_100mhz,wire_length_um,1.56877e+06
+ppmr_rx_r23_80mhz,bench_msymbols_per_s,4
+ppmr_rx_r23_80mhz,cell_area_um2,236911
+ppmr_rx_r23_80mhz,core_area_um2,4.67048e+06
+ppmr_rx_r23_80mhz,die_area_um2,4.76835e+06
+ppmr_rx_r23_80mhz,excepted_endpoints,7153
+ppmr_rx_r23_80mhz,exceptions,30
+ppmr_rx_r23_80mhz,hold_slack_ns,0.113374
+ppmr_rx_r23_80mhz,max_delays_ns,45.833
+ppmr_rx_r23_80mhz,period_ns,12.5
+ppmr_rx_r23_80mhz,power_mw,93.4033
+ppmr_rx_r23_80mhz,setup_slack_ns,2.98981
+ppmr_rx_r23_80mhz,synth_cells,15434
+ppmr_rx_r23_80mhz,timed_endpoints,19380
+ppmr_rx_r23_80mhz,wire_length_um,1.56877e+06
