@@ -939,9 +939,11 @@ outcome of each reset, at every port and in mid-traffic, is specified in
      - sample bus, from the third smp_clk rising edge after the release
    * - dec_rst_n
      - both metric frames and the FIFO, met_valid at once
-     - smp loses the records already in the FIFO and those of its first
-       three cycles, then drops and counts records until about 15 smp_clk
-       cycles after the release
+     - smp loses the records already in the FIFO and those that reach it
+       on the first two smp_clk rising edges after dec_rst_n falls (three
+       where it falls just before an edge), then drops and counts records
+       that reach it up to the 15th smp_clk rising edge after the release
+       (the 16th where it rises just before an edge), and takes later ones
      - metric link, ignoring met_ready during the reset. The first record
        of the next frame is offered once that frame is complete.
    * - hresetn

@@ -273,7 +273,13 @@ configuration set. The smp domain uses its own copy of the set, which the hclk
 side sends whole: it copies the set into a held register, raises a request,
 and keeps the held copy until the smp side has captured it and acknowledged.
 STATUS.CONFIG_BUSY is 1 from a write until the set that contains it has been
-acknowledged.
+acknowledged, and likewise from hresetn, and from the third hclk rising edge
+after smp_rst_n rises (the fourth where it rises just before an edge), until
+the set then sent has been acknowledged. After hresetn it reads 1 from the
+first data phase after the release. After an smp reset it reads 1 in a data
+phase that starts on that third (or fourth) edge. With no write or set
+pending, a STATUS read during the smp reset or in the first two hclk cycles
+after it returns CONFIG_BUSY = 0.
 
 - A write to a configuration register starts a transfer if none is pending.
   A write made while a transfer is pending is sent in the next transfer, so
@@ -287,10 +293,12 @@ acknowledged.
   values, so it changes nothing on the smp side except the count.
 - The set is sent again after hresetn, with the reset values and the flag,
   and again whenever the smp domain leaves reset, with the current values and
-  the load-frequency flag. A pending clear flag rides along with the set
-  that is sent. The held set is reset by hresetn, so a set in transit when
-  hresetn falls can be captured with any mix of written fields and fields
-  already at their reset values, every field reset included, and with its
+  the load-frequency flag. A pending clear flag rides along with the
+  resend after an smp reset, and hresetn discards it
+  (`Clearing DROP_COUNT`_).
+  The held set is reset by hresetn, so a set in transit when hresetn falls
+  can be captured with any mix of written fields and fields already at
+  their reset values, every field reset included, and with its
   load-frequency flag as written or 0. The smp side can capture such a set
   only if an smp_clk rising edge took its request before hresetn cleared
   it. The request rises on the hclk rising edge one cycle after the data
@@ -407,7 +415,10 @@ CONFIG_BUSY falls, because the snapshot that shows the restart is taken
 after the capture. The bound is the one that `Clearing DROP_COUNT`_ derives,
 since the restart happens on the edge of the clear: a read that starts 12
 hclk cycles or more after the data phase of the first STATUS read that
-returns CONFIG_BUSY = 0 returns the restarted loop.
+returns CONFIG_BUSY = 0 returns the restarted loop. For the resend after an
+smp reset, that STATUS read must start 4 or more hclk cycles after smp_rst_n
+rises, because an earlier one can return CONFIG_BUSY = 0 before the resend
+is pending (`Configuration set`_).
 
 smp_rst_n must stay low for at least 3 hclk cycles (60 ns). The hclk side
 sees the smp reset through a two-stage synchronizer, and a shorter pulse can
@@ -526,6 +537,8 @@ CONFIG_BUSY falls: 12.5 + 195 + 20 = 227.5 ns in the 80 MHz grade and
    * - hresetn falls while a set with a clear is in transit
      - The clear takes effect whole or not at all. The count is never
        cleared in part.
+   * - hresetn falls after a clear is written and before its set is sent
+     - The clear is discarded and the count is unchanged.
    * - DROP_COUNT write with hsize other than 3'b010, or to 0x029 to 0x02B
      - ERROR, with no clear and no change to CONFIG_BUSY.
 
@@ -620,10 +633,13 @@ Resets
    * - dec_rst_n alone
      - met_valid falls at once; both frames and the FIFO empty, so a frame
        being sent is cut off without met_last. Records already in the FIFO
-       are lost without being counted, as are records pushed in the first
-       three smp_clk cycles after dec_rst_n falls. Later records are dropped
-       and counted until about 15 smp_clk cycles after dec_rst_n rises. The
-       dec side takes records from the FIFO again from the 17th dec_clk
+       are lost without being counted, as are records that reach the FIFO
+       on the first two smp_clk rising edges after dec_rst_n falls (three
+       where it falls just before an edge). Later records are dropped and
+       counted while dec_rst_n is low. Records that reach the FIFO on the
+       first 15 smp_clk rising edges after dec_rst_n rises (16 where it
+       rises just before an edge) are dropped and counted, and later ones
+       are taken. The dec side takes records from the FIFO again from the 17th dec_clk
        rising edge after dec_rst_n rises, and the next record starts a new
        frame.
      - met_ready is ignored during the reset; the first record of the next

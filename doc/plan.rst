@@ -55,7 +55,8 @@ Units
    * - u_fifo
      - ppmr_fifo
      - smp to dec
-     - four 100-bit records, Gray pointers
+     - five 100-bit records (four entries and the output register), Gray
+       pointers
    * - u_metric_buffer
      - ppmr_metric_buffer
      - dec
@@ -182,8 +183,9 @@ For the symbol's 16 energies E_k and its maximum Emax:
 - x_k = (E_k << sh)[15:8], an 8-bit value.
 - metric_k = min(63, (x_k * r * METRIC_SCALE) >> 14).
 
-With METRIC_SCALE at its reset value 64, the pulse slot's metric is 62 or 63
-and the other metrics are their energy relative to the maximum in 1/64 steps.
+With METRIC_SCALE at its reset value 64, the pulse slot's metric is 61, 62
+or 63 and the other metrics are their energy relative to the maximum in 1/64
+steps.
 METRIC_SCALE is taken once per symbol, so every metric of a symbol uses the
 same scale.
 
@@ -271,10 +273,11 @@ stages that placement may need, and an assertion in ``ppmr_rx`` checks the
 bound on every symbol.
 
 The metrics need no such bound. The decision unit copies the 16 energies and
-METRIC_SCALE at E6, computes one metric per cycle and pushes the 100-bit
-record into the FIFO at E25. The bank of energies is read before the next
-symbol can overwrite it, so the metric pipeline overlaps the next symbol
-without loss.
+METRIC_SCALE at E6, reads the bank from E7 to E22, forms the fraction at
+E23 and the product at E24, and raises the push at E25. The FIFO takes the
+record, or drops and counts it, at E26. The bank of energies is read before
+the next symbol can overwrite it, so the metric pipeline overlaps the next
+symbol without loss.
 
 A configuration set with the load-frequency flag is captured in the smp
 domain at some edge t. It sets the tracker's frequency word, integrator and
@@ -345,11 +348,13 @@ functional mode.
 FIFO
 ====
 
-The FIFO holds four 100-bit records (metrics and decision) with Gray-coded
-pointers, each crossing through a two-flop synchronizer. The smp side pushes
-one record per decided symbol; if the FIFO is full the whole record is dropped
-and the drop count rises by one (16 bits, saturating). The dec side pops a
-record whenever the metric buffer can write it.
+The FIFO holds five 100-bit records (metrics and decision), four in its
+entries and one in its output register, with Gray-coded pointers, each
+crossing through a two-flop synchronizer. The smp side pushes one record per
+decided symbol; if the FIFO is full the whole record is dropped and the drop
+count rises by one (16 bits, saturating). The dec side pops a record whenever
+the metric buffer can write it, and keeps a popped record in the output
+register while the metric buffer cannot take it.
 
 Clocking
 ========
