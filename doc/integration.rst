@@ -586,8 +586,38 @@ What an integrator sees change, between the two sets of views:
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the final database, the routed layout
-after the ECO stage, into ``build/handoff/``.
+``make handoff`` writes the views of a final database into a folder of its
+own. The hand-off of the current release, 2.3, is ``build/handoff_r23/``,
+which ``make signoff`` writes (``make signoff-r23``). Release 1.5's is
+``build/handoff_eco4/``, and with no options ``make handoff`` writes
+release 1.1's into ``build/handoff/``.
+
+The layout views and the parasitics serve every grade that the layout is
+signed off at. The constraints and the timing models depend on the grade,
+and each such file carries its grade in its name, ``80mhz`` or ``100mhz``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand-off
+     - Grades
+     - Made from the flow's SDC
+   * - ``build/handoff_r23/`` (release 2.3), and likewise
+       ``build/handoff_r20/`` and ``build/handoff_r22/`` (releases 2.0 and
+       2.2, from ``make signoff-superseded``)
+     - ``100mhz`` and ``80mhz``
+     - ``100mhz``: ``constraints/grade_100mhz/ppmr_rx_func.sdc`` and
+       ``ppmr_rx_capture.sdc``, with ``constraints/ppmr_rx_shift.sdc``;
+       ``80mhz``: ``constraints/ppmr_rx_func.sdc``, ``ppmr_rx_shift.sdc``
+       and ``ppmr_rx_capture.sdc``
+   * - ``build/handoff/`` and ``build/handoff_eco*/`` (releases 1.1 to
+       1.5)
+     - ``80mhz``
+     - ``constraints/ppmr_rx_func.sdc``, ``ppmr_rx_shift.sdc`` and
+       ``ppmr_rx_capture.sdc``
+
+Both grades' shift files come from the same SDC, since shift runs on
+test_clk in both, and they are equal.
 
 .. list-table::
    :header-rows: 1
@@ -611,8 +641,9 @@ after the ECO stage, into ``build/handoff/``.
      - the placement stage: domain, scan ports and length of each chain,
        then its flops from scan_in to scan_out
    * - Timing models
-     - ``ppmr_rx_ss_100C_1v60.lib``, ``ppmr_rx_ff_n40C_1v95.lib``
-     - the functional constraints and the corner's own extraction
+     - ``ppmr_rx_<grade>_ss_100C_1v60.lib``,
+       ``ppmr_rx_<grade>_ff_n40C_1v95.lib`` for each grade
+     - the grade's functional constraints and the corner's own extraction
    * - Parasitics
      - ``ppmr_rx_ss_100C_1v60.spef``, ``ppmr_rx_ff_n40C_1v95.spef``
      - the flow's extraction with the kit's max and min RC rules
@@ -628,22 +659,26 @@ with a 10% derate, so the models are estimates on those paths.
 Constraint files
 ----------------
 
-``make handoff`` writes one constraint file for each mode and corner into
-``constraints/``, with ``pin_order.txt`` beside them:
+``make handoff`` writes one constraint file for each grade, mode and corner
+into ``constraints/``, with ``pin_order.txt`` beside them, ``<grade>`` being
+``80mhz`` or ``100mhz`` as above:
 
-- ``ppmr_rx_func_ss_100C_1v60.sdc`` and ``ppmr_rx_func_ff_n40C_1v95.sdc``
-- ``ppmr_rx_shift_ss_100C_1v60.sdc`` and ``ppmr_rx_shift_ff_n40C_1v95.sdc``
-- ``ppmr_rx_capture_ss_100C_1v60.sdc`` and ``ppmr_rx_capture_ff_n40C_1v95.sdc``
+- ``ppmr_rx_func_<grade>_ss_100C_1v60.sdc`` and
+  ``ppmr_rx_func_<grade>_ff_n40C_1v95.sdc``
+- ``ppmr_rx_shift_<grade>_ss_100C_1v60.sdc`` and
+  ``ppmr_rx_shift_<grade>_ff_n40C_1v95.sdc``
+- ``ppmr_rx_capture_<grade>_ss_100C_1v60.sdc`` and
+  ``ppmr_rx_capture_<grade>_ff_n40C_1v95.sdc``
 
 Each file stands alone and sources nothing. ``flow/handoff_sdc.tcl`` writes
-it from the flow's own SDC of that mode and the final layout with that
-corner's parasitics. The clocks, case analysis and exceptions are kept with
-their reasons, grouped by clock and interface. Each port delay is a number
+it from the flow's own SDC of that grade and mode and the final layout with
+that corner's parasitics. The clocks, case analysis and exceptions are kept
+with their reasons, grouped by clock and interface. Each port delay is a number
 counted from the ideal clock edge at the port, and it includes the mean
 clock arrival at the block's registers at that corner: the late mean in
 input -max delays, the early mean in input -min delays and the mean in
 output delays. The header of each file lists the arrivals that it used. A
-file therefore serves its own corner only.
+file therefore serves its own grade and corner only.
 
 A number cannot take back the clock path that a launching register shares
 with the reference register, so the hand-off files are more pessimistic than

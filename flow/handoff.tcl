@@ -1,5 +1,6 @@
 # Hand-off views of the final database, one session a VIEW: lef, netlist,
-# chains, and spef or lib at a CORNER (slow, fast)
+# chains, and spef at a CORNER (slow, fast), or lib at a CORNER for a
+# HANDOFF_GRADE (80mhz, 100mhz) from that grade's functional constraints
 
 source flow/settings.tcl
 set database $::env(HANDOFF_DB)
@@ -70,7 +71,8 @@ switch $view {
         # The timing model comes from the hand-off functional constraints of
         # this corner without the input driving cell, which would otherwise be
         # counted into every arc and again by the parent's own drive.
-        set sdc $::env(HANDOFF_WORK)/${design}_func_${corner_name}_model.sdc
+        set model ${design}_$::env(HANDOFF_GRADE)_$corner_name
+        set sdc $::env(HANDOFF_WORK)/${model}_func_model.sdc
         set handle [open $::env(HANDOFF_SDC)]
         set text [read $handle]
         close $handle
@@ -79,8 +81,8 @@ switch $view {
         close $handle
         read_sdc $sdc
         read_spef $spef
-        set lib $out/${design}_$corner_name.lib
-        write_timing_model -library_name ${design}_$corner_name -cell_name $design $lib
+        set lib $out/$model.lib
+        write_timing_model -library_name $model -cell_name $design $lib
         set handle [open $lib]
         set text [read $handle]
         close $handle

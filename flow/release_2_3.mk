@@ -89,7 +89,8 @@ r23-density: $(R23_DENSITY)/release_2_3.txt $(R23_DENSITY)/release_2_2.txt
 # with release 2.3's targets on both extractions, each beside its crosstalk
 # bound, data-path timing nominal and on the crosstalk bound at both
 # grades, the far-region rule of the tree step, the drop-in compare, the
-# shift path check, the hand-off views, the reports and the planted-fault
+# shift path check, the hand-off views with the constraints and timing
+# models of both grades, the reports and the planted-fault
 # cases. Every one runs, and the target fails if any of them failed. The
 # two sign-off runs and the fill rule check take the longest, and run side
 # by side, each on half the threads.
@@ -141,7 +142,7 @@ signoff-r23: $(R23_FILL).gds $(R22_FILL).gds $(R20_DIR)/design.json $(POWER_ECO_
 	  DROPIN_DIR=$(R23_CHECKS)/dropin || status=1; \
 	FLOW_GRADE=$(R20_GRADE) PNR_DIR=$(R20_PNR) SYN_DIR=$(R20_SYN) $(MAKE) check-shift-paths SHIFT_CHECK_DB=$(R23_FILL).odb \
 	  || status=1; \
-	FLOW_GRADE=$(R20_GRADE) $(MAKE) handoff HANDOFF_DB=$(R23_FILL).odb HANDOFF_DIR=build/handoff_r23 \
+	FLOW_GRADE=$(R20_GRADE) $(MAKE) handoff HANDOFF_DB=$(R23_FILL).odb HANDOFF_DIR=build/handoff_r23 HANDOFF_GRADES="100mhz 80mhz" \
 	  HANDOFF_CHAINS=$(R20_PNR)/scan_chains.txt HANDOFF_WAIVERS=$(POWER_ECO_WAIVERS) || status=1; \
 	$(MAKE) r23-reports || status=1; \
 	$(MAKE) r23-faults || status=1; \

@@ -12,6 +12,7 @@ parser.add_argument("handoff")
 parser.add_argument("out")
 parser.add_argument("pin_order")
 parser.add_argument("stitched")
+parser.add_argument("--grades", nargs="+", required=True, help="grades whose constraints the hand-off holds")
 arguments = parser.parse_args()
 source = arguments.handoff
 out = arguments.out
@@ -34,25 +35,34 @@ def replace_once(text, old, new):
     return text.replace(old, new, 1)
 
 
-# SDC: a misspelt port, an exception with no path, a wider setup uncertainty
-# that moves the slacks, and a port left without an output delay
-sdc = read("constraints/ppmr_rx_func_ss_100C_1v60.sdc")
-sdc = replace_once(sdc, "[get_ports met_ready]", "[get_ports met_redy]")
-# the smp uncertainty of either grade, half a nanosecond wider
-smp_uncertainty = re.search(r"set_clock_uncertainty -setup (\d+\.\d+) \[get_clocks \{smp_clk smp_clk_gen\}\]", sdc)
-if smp_uncertainty is None:
-    raise SystemExit("faults: no setup uncertainty of smp_clk found")
-wider = f"{float(smp_uncertainty.group(1)) + 0.5:.3f}"
-sdc = replace_once(sdc, smp_uncertainty.group(0), smp_uncertainty.group(0).replace(smp_uncertainty.group(1), wider))
-rest = " ".join(f"hrdata[{bit}]" for bit in range(1, 32))
-sdc = sdc.replace("[get_ports {hreadyout hresp hrdata[*]}]", f"[get_ports {{hreadyout hresp {rest}}}]")
-sdc += "\n# no path\nset_false_path -from [get_ports hclk] -to [get_ports {scan_out[0]}]\n"
-write("ppmr_rx_func_ss_100C_1v60.sdc", sdc)
+# SDC of each grade: a misspelt port, an exception with no path, a wider
+# setup uncertainty that moves the slacks, and a port left without an
+# output delay
+for grade in arguments.grades:
+    name = f"ppmr_rx_func_{grade}_ss_100C_1v60.sdc"
+    sdc = read(f"constraints/{name}")
+    sdc = replace_once(sdc, "[get_ports met_ready]", "[get_ports met_redy]")
+    # the smp uncertainty of the grade, half a nanosecond wider
+    smp_uncertainty = re.search(r"set_clock_uncertainty -setup (\d+\.\d+) \[get_clocks \{smp_clk smp_clk_gen\}\]", sdc)
+    if smp_uncertainty is None:
+        raise SystemExit(f"faults: no setup uncertainty of smp_clk found in {name}")
+    wider = f"{float(smp_uncertainty.group(1)) + 0.5:.3f}"
+    sdc = replace_once(sdc, smp_uncertainty.group(0), smp_uncertainty.group(0).replace(smp_uncertainty.group(1), wider))
+    rest = " ".join(f"hrdata[{bit}]" for bit in range(1, 32))
+    sdc = sdc.replace("[get_ports {hreadyout hresp hrdata[*]}]", f"[get_ports {{hreadyout hresp {rest}}}]")
+    sdc += "\n# no path\nset_false_path -from [get_ports hclk] -to [get_ports {scan_out[0]}]\n"
+    write(name, sdc)
 
-# shift SDC: a case value that the netlist's constants contradict
-shift = read("constraints/ppmr_rx_shift_ss_100C_1v60.sdc")
-shift += "\n# against the constant from smp_clk\nset_case_analysis 1 [get_pins u_smp_ctrl.u_fast_gate/CLK]\n"
-write("ppmr_rx_shift_ss_100C_1v60.sdc", shift)
+    # shift SDC: a case value that the netlist's constants contradict
+    name = f"ppmr_rx_shift_{grade}_ss_100C_1v60.sdc"
+    shift = read(f"constraints/{name}")
+    shift += "\n# against the constant from smp_clk\nset_case_analysis 1 [get_pins u_smp_ctrl.u_fast_gate/CLK]\n"
+    write(name, shift)
+
+    # functional constraints without the propagated clock, for a timing view
+    # whose arcs lack the insertion
+    model = read(f"constraints/ppmr_rx_func_{grade}_ss_100C_1v60.sdc")
+    write(f"ppmr_rx_func_{grade}_ideal.sdc", replace_once(model, "set_propagated_clock [all_clocks]", ""))
 
 # netlist: one cell that the kit does not have
 netlist = read("ppmr_rx.v")
@@ -96,11 +106,8 @@ top = layout.create_cell("ppmr_rx")
 top.shapes(layout.layer(68, 20)).insert(db.DBox(0, 0, 100, 50))
 layout.write(os.path.join(out, "ppmr_rx.gds"))
 
-# functional constraints without the propagated clock, for a timing view whose
-# arcs lack the insertion, and the flow's functional SDC with a command that
-# the generator has no rule for
-model = read("constraints/ppmr_rx_func_ss_100C_1v60.sdc")
-write("ppmr_rx_func_ideal.sdc", replace_once(model, "set_propagated_clock [all_clocks]", ""))
+# the flow's functional SDC with a command that the generator has no rule
+# for
 for name in ("ppmr_rx_func.sdc", "ppmr_rx_common.sdc"):
     with open(os.path.join("constraints", name)) as handle:
         text = handle.read()
