@@ -259,3 +259,15 @@ Overflow is global routing's, DRC the router's markers and the kit deck's.
      - bound passes at both grades; dec edge 0.448 (sign-off), 0.483 ns
        (ours, missed); read order at ff missed; 100 MHz PASS, 80 MHz PASS
        at ad500ec
+   * - 25 release 2.3's hand-off at both grades
+     - ab43848
+     - sign-off of releases 1.5 and 2.3 (both grades), hand-off of both
+       grades from release 2.3's unchanged database
+     - +0.490 (sign-off, 100 MHz, capture); +0.061 on the crosstalk bound
+       (ours)
+     - 0
+     - +0.113; +0.021 on the bound
+     - 23 tracks (global route, release 2.0)
+     - 0
+     - every final DEF as recorded; 16 constraint files and 4 timing
+       models read back; 100 MHz PASS, 80 MHz PASS
