@@ -128,3 +128,7 @@ What failed or went unchecked
   machine.
 - The hand-off read-back checks each file against the project's own
   timing with the same SPEF. It does not time the block in a parent.
+- Release 1.5's hand-off (``build/handoff_eco4/``, 80mhz names) was
+  written and read back in this run. ``make signoff-superseded``, which
+  writes the hand-offs of releases 1.1 to 1.4, 2.0 and 2.2 (the last two
+  now with both grades), was not run.
