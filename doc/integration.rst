@@ -84,10 +84,13 @@ Status reads return a snapshot up to 235 ns old at 80 MHz and 220 ns old at
 100 MHz (longer just after hresetn), and two reads can come from two
 snapshots (2.1). After a FREQ_INIT write or a reset, LOCK and FREQ_WORD show
 the restarted loop from 12 hclk cycles after CONFIG_BUSY reads 0. After an
-smp reset that CONFIG_BUSY read must start 4 or more hclk cycles after
-smp_rst_n rises, since CONFIG_BUSY rises only on the third or fourth hclk
-edge after the release. To pair LOCK with FREQ_WORD, software reads FREQ_WORD, STATUS and FREQ_WORD back to back and
-repeats the three reads until the two words are equal (:doc:`ppmr_rx
+smp reset that CONFIG_BUSY read must start 6 or more hclk cycles after
+smp_rst_n rises, since CONFIG_BUSY rises on the third hclk edge after the
+smp domain leaves reset, up to 3 smp_clk cycles and 4 hclk cycles after the
+pin where the smp reset synchronizer and the hclk synchronizer both resolve
+late, which is at most 120 ns at both grades. To pair LOCK with FREQ_WORD,
+software reads FREQ_WORD, STATUS and FREQ_WORD back to back and repeats the
+three reads until the two words are equal (:doc:`ppmr_rx
 interfaces <interface>`, section Status reads).
 
 The controller netlist simulation runs at either period.

@@ -274,12 +274,18 @@ side sends whole: it copies the set into a held register, raises a request,
 and keeps the held copy until the smp side has captured it and acknowledged.
 STATUS.CONFIG_BUSY is 1 from a write until the set that contains it has been
 acknowledged, and likewise from hresetn, and from the third hclk rising edge
-after smp_rst_n rises (the fourth where it rises just before an edge), until
-the set then sent has been acknowledged. After hresetn it reads 1 from the
-first data phase after the release. After an smp reset it reads 1 in a data
-phase that starts on that third (or fourth) edge. With no write or set
-pending, a STATUS read during the smp reset or in the first two hclk cycles
-after it returns CONFIG_BUSY = 0.
+after the smp domain leaves reset, which it does on the second smp_clk rising
+edge after smp_rst_n rises (one edge more for each synchronizer that resolves
+late: the smp reset synchronizer adds an smp_clk edge, the hclk synchronizer
+that carries the release to the hclk side an hclk edge), until the set then
+sent has been acknowledged. After hresetn it reads 1 from the first data
+phase after the release. After an smp reset it reads 1 in a data phase that
+starts on that edge. With no write or set pending, a STATUS read during the
+smp reset or in a data phase that starts before that edge returns
+CONFIG_BUSY = 0. Counted from the pin, that edge comes at most 2 Ts + 3 Th
+after smp_rst_n rises (85 ns at 80 MHz, 80 ns at 100 MHz), and at most
+3 Ts + 4 Th where both synchronizers resolve late (117.5 ns at 80 MHz,
+110 ns at 100 MHz), with Th the hclk period and Ts the smp_clk period.
 
 - A write to a configuration register starts a transfer if none is pending.
   A write made while a transfer is pending is sent in the next transfer, so
@@ -416,9 +422,10 @@ after the capture. The bound is the one that `Clearing DROP_COUNT`_ derives,
 since the restart happens on the edge of the clear: a read that starts 12
 hclk cycles or more after the data phase of the first STATUS read that
 returns CONFIG_BUSY = 0 returns the restarted loop. For the resend after an
-smp reset, that STATUS read must start 4 or more hclk cycles after smp_rst_n
+smp reset, that STATUS read must start 6 or more hclk cycles after smp_rst_n
 rises, because an earlier one can return CONFIG_BUSY = 0 before the resend
-is pending (`Configuration set`_).
+is pending: CONFIG_BUSY rises up to 3 Ts + 4 Th after the pin, which is at
+most 120 ns at both grades (`Configuration set`_).
 
 smp_rst_n must stay low for at least 3 hclk cycles (60 ns). The hclk side
 sees the smp reset through a two-stage synchronizer, and a shorter pulse can

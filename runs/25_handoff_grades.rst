@@ -102,8 +102,11 @@ From the same run, for the README's table. Skew at ss, registers only, by
 0.347 (0.325), dec 0.376 (0.355), hclk 0.178 (0.190) ns. Release 2.0's
 were 0.349, 0.339 and 0.178 ns on sign-off's parasitics; the dec figure
 grew with the region buffer that release 2.3 moved. Static IR drop by
-sign-off: 0.051% on VPWR (0.918 mV at clock_region_dec_10) and 0.048% on
-VGND, at both grades. The SRAM figures in setup, power and IR drop rest on
+sign-off: 0.051% on VPWR at both grades (0.918 mV at
+clock_region_dec_10), and on VGND 0.048% at 100 MHz (0.869 mV) and 0.047%
+at 80 MHz (0.853 mV). The percentages are the worst-case drops of sign-off's
+IR logs (``ir/VPWR.log``, ``ir/VGND.log`` of each configuration) over the
+1.8 V supply. The SRAM figures in setup, power and IR drop rest on
 the kit's typical-only SRAM view, so they are estimates.
 
 Sign-off's extraction, tried again
